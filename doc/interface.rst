@@ -212,9 +212,10 @@ that arrives when no group is allocated, is ignored and sets RETIRE_ERR.
 
 A release returns a tag to its slice's free list. The ROB releases the prior
 tag of each retired operation, and must release only a tag that is neither
-free nor still needed. A release takes effect at the second edge after it is
-presented. Several releases of one cycle enter their free lists in release
-index order.
+free nor still needed. A release sampled at edge A is registered in the top
+at A, reaches the slice's input register at A + 1 and is written into the
+free list at A + 2. Several releases of one cycle enter their free lists in
+release index order.
 
 3.4  AHB-Lite slave
 -------------------
@@ -408,7 +409,8 @@ dispatch follow from these rules alone.
 ----------------
 
 ``rat_slice`` is hardened and placed eight times. Every input except the
-clock, scan and ``slice_id`` is registered at the slice's edge. Outputs come
+clock, ``rst_n``, scan and ``slice_id`` is registered at the slice's edge.
+``rst_n`` already comes from a register in the top and is used directly. Outputs come
 straight from registers. No combinational path crosses the slice boundary.
 
 ==================  ====  ===========  =======================================
@@ -448,8 +450,11 @@ scan_out            out   4            Chain outputs
 ==================  ====  ===========  =======================================
 
 A group in the slice's input register at edge 2 is renamed in the following
-cycle. Its results are in the ``res_`` registers from edge 3 for one cycle,
-with zeros in every field that the slice does not own. The top ORs the eight
+cycle. Its results are in the ``res_`` registers from edge 3, with zeros in
+every field that the slice does not own. The prior tag already includes the
+in-group chaining of section 3.2. The ``res_`` registers hold their value in
+cycles without a group, and the top uses them only with its own copy of the
+group's valid bit. The top ORs the eight
 slices' results and adds the slice number. The checkpoint and history
 memories are written at edge 4.
 
