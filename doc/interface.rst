@@ -352,12 +352,12 @@ writes returns to the prior tag of the lowest walked slot that writes it,
 and the free-list head steps back by the number of walked destinations. The
 tags popped by walked slots are thus free again.
 
-The number n of groups walked is the number of history rows read: every
-group from G up to the start group, where the start group is the
-checkpoint's group, or the group before it if the checkpoint's slot is 0, or
-the youngest launched group when no checkpoint is chosen. A flush exactly on
-a checkpointed branch walks no group (n = 0). A group whose window is empty
-inside that range still counts.
+A flush exactly on a checkpointed branch loads that checkpoint and walks no
+group (n = 0). Otherwise the number n of groups walked is the number of
+history rows read: every group from G up to the start group, where the start
+group is the checkpoint's group, or the group before it if the checkpoint's
+slot is 0, or the youngest launched group when no checkpoint is chosen. A
+group whose window is empty inside that range still counts.
 
 After the restore the chosen checkpoint and every younger one are free, the
 next group number is G + 1, and the slot limit of G is s.
@@ -409,8 +409,9 @@ dispatch follow from these rules alone.
 ----------------
 
 ``rat_slice`` is hardened and placed eight times. Every input except the
-clock, ``rst_n``, scan and ``slice_id`` is registered at the slice's edge.
-``rst_n`` already comes from a register in the top and is used directly. Outputs come
+clock and scan is registered at the slice's edge. The reset is registered
+once more in the slice, so a slice leaves reset one edge after the top's own
+core logic. Outputs come
 straight from registers. No combinational path crosses the slice boundary.
 
 ==================  ====  ===========  =======================================

@@ -1,0 +1,30 @@
+// ============================================================================
+// rat_ckpt_ram.v  Checkpoint memory, one 32x46 SRAM
+// ============================================================================
+
+module rat_ckpt_ram (
+    clk,
+    enable,
+    write,
+    address,
+    write_data,
+    read_data
+);
+
+    input  wire        clk;
+    input  wire        enable;
+    input  wire        write;
+    input  wire [4:0]  address;
+    input  wire [45:0] write_data;
+    output wire [45:0] read_data;
+
+    fakeram_32x46 u_sram (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule

@@ -1,0 +1,14 @@
+// ============================================================================
+// rat_params.vh  Sizes shared by the slice and the top
+// ============================================================================
+
+localparam PREGS_PER_SLICE = 128;
+localparam TAG_W           = $clog2(PREGS_PER_SLICE);
+localparam PTAG_W          = TAG_W + 3;
+localparam COUNT_W         = TAG_W + 1;
+localparam SLOTS           = 10;
+localparam SOURCES         = 30;
+localparam GROUP_W         = 6;
+localparam CKPT_W          = 6;
+localparam LREG_W          = 7;
+localparam DSP_CREDITS     = 8;
