@@ -59,8 +59,8 @@ Both clocks run at 10 ns in scan shift mode (``scan_en`` = 1).
 2.1  Core reset alone
 ---------------------
 
-While ``rst_n`` is low, and for two clk cycles after it rises, the core
-domain is in reset. During that time ``dec_ready``, ``rob_flush_ready`` and
+While ``rst_n`` is low, and up to the third clk edge after it rises, the
+core domain is in reset. During that time ``dec_ready``, ``rob_flush_ready`` and
 ``dsp_valid`` are low, and ``rob_retire_valid``, ``rob_release_valid``,
 ``rob_flush_valid`` and ``dsp_credit`` are ignored. The reset returns every
 map entry, free list, checkpoint ring, counter and status bit to the state
@@ -74,8 +74,9 @@ domain leaves reset. In that window an access can end with ERROR or with
 OKAY and correct data. It never waits without bound.
 
 The first decode transfer after a core reset can complete at the first clk
-edge at which ``dec_ready`` is high. ``dec_ready`` rises at most three clk
-edges after the core domain leaves reset.
+edge at which ``dec_ready`` is high. ``dec_ready`` and ``rob_flush_ready``
+are high from the fourth clk edge after ``rst_n`` rises, so that a transfer
+can complete at that edge.
 
 2.2  Fabric reset alone
 -----------------------
@@ -129,8 +130,10 @@ walking the history, and the BRANCH_ERR status bit is set.
 ``dec_ready`` is high at an edge only if, counting everything that the groups
 already accepted may still take, at least one dispatch credit, one group
 number, two checkpoints and ten free tags in every slice remain. Each
-accepted group is counted as taking ten tags from every slice until the slice
-has renamed it. ``dec_ready`` is low while the core domain is in reset and
+accepted group is counted as taking ten tags from every slice for five edges
+after its acceptance, until the slice's registered free count reflects its
+pops. A decode stream at one group a cycle therefore needs about 70 free tags
+in every slice. ``dec_ready`` is low while the core domain is in reset and
 during a restore (section 5).
 
 3.2  Dispatch interface
@@ -139,7 +142,11 @@ during a restore (section 5).
 A renamed group is presented for one cycle. Dispatch must take every group
 presented, and signals each freed queue entry with a one-cycle pulse on
 ``dsp_credit``. A group is presented only while a credit is held, and the
-block holds DSP_CREDITS credits after reset.
+block holds DSP_CREDITS credits after reset. A credit is taken when a group
+is accepted on decode. The credit loop is eight edges long: when dispatch
+returns each credit in the cycle in which its group is presented, the eight
+credits sustain one group a cycle, and a credit returned one cycle later
+limits decode to eight groups in nine cycles.
 
 =================  ====  =====  =============================================
 Port               Dir   Width  Description
@@ -206,9 +213,12 @@ no operation of it survives. The ROB must retire it in order like any other
 group. The next group presented is numbered G + 1.
 
 ``rob_retire_valid`` retires the oldest allocated group, at most one per
-cycle, which frees its group number and its checkpoints. ``rob_retire_group``
+cycle, which frees its group number and its checkpoints two edges after the
+retire is sampled. ``rob_retire_group``
 must name the oldest allocated group. A retire that names another group, or
-that arrives when no group is allocated, is ignored and sets RETIRE_ERR.
+that arrives when no group is allocated, is ignored and sets RETIRE_ERR one
+edge later. BRANCH_ERR is set when a group with three or more branches is
+launched to the slices. A discarded group does not set it.
 
 A release returns a tag to its slice's free list. The ROB releases the prior
 tag of each retired operation, and must release only a tag that is neither
@@ -369,14 +379,16 @@ The outcomes below hold where two requests meet on one resource.
 
 * A flush and a retire in the same cycle both take effect. The retired group
   is older than the flushing operation, or is group G itself after an earlier
-  flush cut it.
+  flush cut it. A retired group's checkpoints are older than the flush point,
+  so the checkpoint choice and n do not depend on the retire.
 * A flush and a release in the same cycle both take effect. Releases never
   name a tag that the restore frees.
 * A release cannot name a tag that is popped in the same cycle, because only
   free tags are popped and only tags that are not free are released. A
   released tag can be popped from the cycle after it enters the free list.
-* A flush while a restore runs is not accepted: ``rob_flush_ready`` is low
-  from the edge after acceptance until the restore ends.
+* A flush while a restore runs is not accepted: ``rob_flush_ready`` falls at
+  the accepting edge, so that no flush can be accepted at edge 1, and is high
+  again so that the next flush can be accepted at edge 6 + n.
 * Decode transfers that complete after a flush is accepted are discarded
   (section 5.1).
 * A retire or a release in a cycle in which the core domain is in reset is
