@@ -1,0 +1,188 @@
+# ============================================================================
+# Makefile  Build of Hollandite-RAT by level and stage
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+INCLUDE    := rtl
+PARAMS     := rtl/rat_params.vh
+SLICE_RTL  := $(addprefix rtl/,rat_slice.v rat_rename_slice.v rat_map.v rat_free_list.v \
+                rat_ckpt_capture.v rat_ckpt_store.v rat_ckpt_ram.v rat_hist_log.v \
+                rat_hist_ram.v rat_walk.v rat_clock_gate.v)
+TOP_RTL    := $(wildcard rtl/*.v)
+
+SLICE_SDC  := constraints/rat_slice.func.sdc
+SLICE_SDCS := $(wildcard constraints/rat_slice.*.sdc)
+TOP_SDC    := constraints/rat_top.func.sdc
+TOP_SDCS   := $(wildcard constraints/rat_top.*.sdc)
+
+COMMON_TCL := $(wildcard flow/common/*.tcl)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content differs from the last run, so that a new date alone redoes
+# nothing.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Runs a command into a log, and shows the log's end if it fails.
+define logged
+	@echo "$(2)"
+	@$(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+SLICE_SYNTH := $(BUILD)/synth/rat_slice
+SLICE_DIR   := $(BUILD)/rat_slice
+SLICE_FLOW  := flow/slice/settings.tcl $(COMMON_TCL) $(SLICE_SDCS) tools/tools.mk
+
+export SLICE_BUILD_DIR := $(SLICE_DIR)
+export SLICE_NETLIST   := $(SLICE_SYNTH)/netlist.v
+export SLICE_SDC
+export SLICE_LEF       := $(SLICE_DIR)/rat_slice.lef
+export SLICE_LIB_SLOW  := $(SLICE_DIR)/rat_slice_slow.lib
+export PNR_THREADS     := $(THREADS)
+
+$(SLICE_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(SLICE_RTL) $(PARAMS) $(SLICE_SDCS) tools/synth.tcl tools/tools.mk)
+
+$(SLICE_SYNTH)/netlist.v: $(SLICE_SYNTH)/inputs.sha256
+	$(call logged,TOP=rat_slice OUT=$(SLICE_SYNTH) INCLUDE=$(INCLUDE) RTL="$(SLICE_RTL)" \
+	    SDC=$(SLICE_SDC) KEEP_REGISTERS="*flush_keep_q*" $(SYNTH),$(SLICE_SYNTH)/synth.log)
+	@grep -h "^synthesis:" $(SLICE_SYNTH)/synth.log
+
+$(SLICE_DIR)/floorplan.sha256: FORCE
+	$(call stamp,$(SLICE_NETLIST) flow/slice/floorplan.tcl $(SLICE_FLOW))
+
+$(SLICE_DIR)/pdn.sha256: FORCE
+	$(call stamp,$(SLICE_DIR)/floorplan.odb flow/slice/pdn.tcl $(SLICE_FLOW))
+
+$(SLICE_DIR)/place.sha256: FORCE
+	$(call stamp,$(SLICE_DIR)/pdn.odb flow/slice/place.tcl $(SLICE_FLOW))
+
+$(SLICE_DIR)/views.sha256: FORCE
+	$(call stamp,$(SLICE_DIR)/place.odb flow/slice/views.tcl $(SLICE_FLOW))
+
+$(SLICE_DIR)/floorplan.sha256: $(SLICE_NETLIST)
+$(SLICE_DIR)/pdn.sha256:       $(SLICE_DIR)/floorplan.odb
+$(SLICE_DIR)/place.sha256:     $(SLICE_DIR)/pdn.odb
+$(SLICE_DIR)/views.sha256:     $(SLICE_DIR)/place.odb
+
+$(SLICE_DIR)/%.odb: $(SLICE_DIR)/%.sha256
+	$(call logged,$(PNR) flow/slice/$*.tcl,$(SLICE_DIR)/$*.log)
+
+SLICE_VIEWS := $(SLICE_LEF) $(addprefix $(SLICE_DIR)/rat_slice_,slow.lib typical.lib fast.lib)
+
+$(SLICE_VIEWS) &: $(SLICE_DIR)/views.sha256
+	$(call logged,VIEW=lef $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.lef.log)
+	$(call logged,VIEW=slow $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.slow.log)
+	$(call logged,VIEW=typical $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.typical.log)
+	$(call logged,VIEW=fast $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.fast.log)
+
+.PHONY: synth-slice floorplan-slice pdn-slice place-slice views-slice
+synth-slice:     $(SLICE_NETLIST)
+floorplan-slice: $(SLICE_DIR)/floorplan.odb
+pdn-slice:       $(SLICE_DIR)/pdn.odb
+place-slice:     $(SLICE_DIR)/place.odb
+views-slice:     $(SLICE_VIEWS)
+
+# Reports and checks of the placed slice
+
+.PHONY: timing-slice check-slice image-slice early-slice
+timing-slice: $(SLICE_DIR)/place.odb
+	$(call logged,MODE=func $(PNR) flow/slice/timing.tcl,$(SLICE_DIR)/timing.func.log)
+	$(call logged,MODE=shift $(PNR) flow/slice/timing.tcl,$(SLICE_DIR)/timing.shift.log)
+	@grep -h "^timing" $(SLICE_DIR)/timing.func.log $(SLICE_DIR)/timing.shift.log
+
+check-slice: $(SLICE_DIR)/place.odb
+	$(call logged,$(PNR) flow/check_floorplan.tcl,$(SLICE_DIR)/check_floorplan.log)
+	@grep -h "^check" $(SLICE_DIR)/check_floorplan.log
+
+image-slice: $(SLICE_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/slice/image.tcl \
+	    > $(SLICE_DIR)/image.log 2>&1
+
+early-slice: $(SLICE_DIR)/place.odb
+	signoff run signoff/rat_slice.toml --early $(SLICE_DIR)/place.def
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_SYNTH := $(BUILD)/synth/rat_top
+TOP_DIR   := $(BUILD)/rat_top
+TOP_FLOW  := flow/top/settings.tcl $(COMMON_TCL) $(TOP_SDCS) $(SLICE_VIEWS) tools/tools.mk
+
+export TOP_BUILD_DIR := $(TOP_DIR)
+export TOP_NETLIST   := $(TOP_SYNTH)/netlist.v
+export TOP_SDC
+
+$(TOP_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(TOP_RTL) $(PARAMS) $(TOP_SDCS) $(SLICE_LIB_SLOW) tools/synth.tcl tools/tools.mk)
+
+$(TOP_SYNTH)/inputs.sha256: $(SLICE_LIB_SLOW)
+
+$(TOP_SYNTH)/netlist.v: $(TOP_SYNTH)/inputs.sha256
+	$(call logged,TOP=rat_top OUT=$(TOP_SYNTH) INCLUDE=$(INCLUDE) RTL="$(TOP_RTL)" \
+	    SDC=$(TOP_SDC) BLACKBOXES=rat_slice BLOCK_LIBS=$(SLICE_LIB_SLOW) $(SYNTH),$(TOP_SYNTH)/synth.log)
+	@grep -h "^synthesis:" $(TOP_SYNTH)/synth.log
+
+$(TOP_DIR)/floorplan.sha256: FORCE
+	$(call stamp,$(TOP_NETLIST) $(wildcard flow/top/*.tcl) $(TOP_FLOW))
+
+$(TOP_DIR)/pdn.sha256: FORCE
+	$(call stamp,$(TOP_DIR)/floorplan.odb flow/top/pdn.tcl $(TOP_FLOW))
+
+$(TOP_DIR)/place.sha256: FORCE
+	$(call stamp,$(TOP_DIR)/pdn.odb $(wildcard flow/top/*.tcl) $(TOP_FLOW))
+
+$(TOP_DIR)/floorplan.sha256: $(TOP_NETLIST) $(SLICE_VIEWS)
+$(TOP_DIR)/pdn.sha256:       $(TOP_DIR)/floorplan.odb
+$(TOP_DIR)/place.sha256:     $(TOP_DIR)/pdn.odb
+
+$(TOP_DIR)/%.odb: $(TOP_DIR)/%.sha256
+	$(call logged,$(PNR) flow/top/$*.tcl,$(TOP_DIR)/$*.log)
+
+.PHONY: synth-top floorplan-top pdn-top place-top early-top
+synth-top:     $(TOP_NETLIST)
+floorplan-top: $(TOP_DIR)/floorplan.odb
+pdn-top:       $(TOP_DIR)/pdn.odb
+place-top:     $(TOP_DIR)/place.odb
+
+early-top: $(TOP_DIR)/place.odb
+	signoff run signoff/rat_top.toml --early $(TOP_DIR)/place.def
+
+# ----------------------------------------------------------------------------
+# Everything
+# ----------------------------------------------------------------------------
+
+.PHONY: all ci clean
+all: place-slice views-slice place-top
+
+# The flow as far as it goes at each level, with its checks
+ci: place-slice check-slice timing-slice early-slice place-top early-top
+
+clean:
+	rm -rf $(SLICE_SYNTH) $(SLICE_DIR) $(TOP_SYNTH) $(TOP_DIR)

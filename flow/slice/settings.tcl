@@ -1,0 +1,158 @@
+# ============================================================================
+# settings.tcl  Slice layout settings by stage
+# ============================================================================
+
+# Every stage runs from the repository root. make gives the paths below in
+# the environment; the defaults serve a stage run by hand.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set design         rat_slice
+set build_dir      [setting SLICE_BUILD_DIR build/rat_slice]
+set netlist        [setting SLICE_NETLIST   build/synth/rat_slice/netlist.v]
+set sdc_func       [setting SLICE_SDC       constraints/rat_slice.func.sdc]
+set threads        [setting PNR_THREADS     8]
+
+set platform_dir   [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set lib_dir        $platform_dir/lib/NLDM
+
+set ckpt_sram      fakeram_32x46
+set hist_sram      fakeram7_64x256
+set sram_lefs      [list $platform_dir/lef/$ckpt_sram.lef $platform_dir/lef/$hist_sram.lef]
+set sram_libs      [list $lib_dir/$ckpt_sram.lib $lib_dir/$hist_sram.lib]
+
+set flavors        {R L SL}
+set cell_lefs {}
+foreach flavor $flavors {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+
+# Cell libraries of one corner (SS, TT or FF) in every flavor
+proc cell_libs {corner} {
+    global lib_dir flavors
+    set libs {}
+    foreach flavor $flavors {
+        set vt [dict get {R RVT L LVT SL SLVT} $flavor]
+        foreach {kind date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            lappend libs {*}[glob $lib_dir/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_${date}.lib*]
+        }
+    }
+    return $libs
+}
+set slow_libs [cell_libs SS]
+
+# Repair uses the cells that synthesis may use, and no new kind of flop.
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFF* DHLx* DLLx* ICG*
+    SDFHx2* SDFHx3* SDFHx4* SDFL*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name       asap7sc7p5t
+
+# Standard-cell area of the synthesized netlist over the placeable area
+set target_util     0.56
+
+# Core height in rows of 0.27 um; the width follows from target_util. Die
+# and core are whole periods of the rows and of the M2 to M5 tracks
+# (2.16 um in y, 0.432 um in x), so that a mirrored copy lands on the same
+# tracks.
+set core_height     97.2
+set step_x          0.432
+
+# Margin between core and die, {bottom top left right}. The outer rails
+# need room for their vias, and the east edge for the pins.
+set core_margin     {1.08 1.08 0 0.864}
+
+# Keep-out around each SRAM: pin side, south, far side, north
+set sram_halo       {2.16 1.08 1.08 1.08}
+
+# Channel between the checkpoint column and the history SRAM
+set ckpt_channel    6.48
+
+# Checkpoint banks by instance name: bank and word slice
+set ckpt_bank_regexp {bank(\d+)_ram(\d+)}
+
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+set tie_masters     {TIELOx1 L TIEHIx1 H}
+set tie_separation  0.54
+
+# Pin slots on the east edge: every third M4 track (0.144 um) and the
+# first of the seven M2 tracks in each row (0.27 um), clear of the corners
+set pin_tracks      {M4 3 M2 7}
+set pin_corner_gap  1.08
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width      0.018
+set strap_width     0.12
+set strap_spacing   0.072
+set strap_pitch     5.4
+set strap_offset    0.3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M5
+set clock_layers    M4-M5
+set place_density   0.65
+
+# Slew and load limits are kept this far (percent) inside the library's,
+# for the detours that routing adds to the placement's estimate.
+set slew_margin     20
+set cap_margin      20
+
+# Setup slack (ps) that repair aims for on the placement's estimate. A
+# margin of 20 ps took three times the endpoints and crowded the rows east
+# of the history SRAM for no gain in the worst path.
+set setup_margin    0
+
+# Scan: flops by master, the enable port and the chains
+set plain_flop      DFFHQNx1
+set scan_flop       SDFHx1
+set scan_enable     scan_en
+set scan_chains     4
+set chain_limit     1500
+set column_width    2.16
+
+# Spare gates for the late change, placed in a strip along the east face of
+# the history SRAM, where the walk's stop compare sits
+set spare_cells {
+    NAND2x1_ASAP7_75t_R 12
+    NOR2x1_ASAP7_75t_R  12
+    INVx1_ASAP7_75t_R   8
+    AND2x2_ASAP7_75t_R  6
+    OR2x2_ASAP7_75t_R   6
+    AOI22x1_ASAP7_75t_R 6
+    OAI22x1_ASAP7_75t_R 6
+    XOR2x1_ASAP7_75t_R  4
+    XNOR2x1_ASAP7_75t_R 4
+    BUFx2_ASAP7_75t_R   4
+}
+set spare_strip     4.32
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins come off the register tree and are tapped this much
+# ahead of the register leaves, which meets their 50 ps hold without buffers.
+set sram_clock_lead 30

@@ -1,0 +1,121 @@
+# ============================================================================
+# settings.tcl  Top-level layout settings by stage
+# ============================================================================
+
+# Every stage runs from the repository root. make gives the paths below in
+# the environment; the defaults serve a stage run by hand.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set build_dir        [setting TOP_BUILD_DIR  build/rat_top]
+set top_netlist      [setting TOP_NETLIST    build/synth/rat_top/netlist.v]
+set slice_lef        [setting SLICE_LEF      build/rat_slice/rat_slice.lef]
+set slice_lib_slow   [setting SLICE_LIB_SLOW build/rat_slice/rat_slice_slow.lib]
+set sdc_func         [setting TOP_SDC        constraints/rat_top.func.sdc]
+set threads          [setting PNR_THREADS    4]
+
+set platform_dir     [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set tech_lef         $platform_dir/lef/asap7_tech_1x_201209.lef
+set lib_dir          $platform_dir/lib/NLDM
+
+# The threshold flavours that synthesis maps to
+set flavours         {R L SL}
+set cell_lefs        {}
+set slow_libs        {}
+foreach flavour $flavours {
+    set vt [dict get {R RVT L LVT SL SLVT} $flavour]
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
+}
+
+# Repair sizes and buffers logic, and makes no new kind of flop or gate
+set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHLx* DLLx* SDF* ICG*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name        asap7sc7p5t
+set slice_master     rat_slice
+
+# Slice origins step by 2.16 um, the common period of the rows (0.27) and
+# the M2 and M4 tracks, so that the slices' edge pins land on the top's
+# tracks in both orientations.
+set macro_step_y     2.16
+set macro_step_x     0.432
+
+set spine_width      20.0
+set repeater_channel 6.0
+set north_strip      21.6
+set south_strip      30.24
+set slice_halo       {1.0 1.0}
+
+# Modules whose registers are held to each strip. The checkpoint ring sits
+# in the south with flush control, which reads its whole table, and the
+# counters sit with the AHB-Lite slave at the east end, across their
+# request and acknowledge crossing.
+set north_modules    {u_group_in}
+set south_modules    {u_ckpt_alloc u_flush_ctl u_dependency u_merge u_release u_core_reset_sync}
+set east_modules     {u_csr u_counters u_fabric_reset_sync}
+set strip_fill       0.5
+
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# Pin sides by interface
+set pin_layer_ns     M5
+set pin_layer_ew     M4
+set pin_corner_gap   2.0
+set pins_north       {dec_*}
+set pins_south       {dsp_* rob_* scan_*}
+set pins_east        {ahb_* hclk hresetn}
+set pins_clock       {clk rst_n}
+set clock_pin_span   10.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         5.4
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         10.8
+set m7_width         0.544
+set m7_spacing       0.256
+set m7_pitch         10.88
+
+# V6 cuts 78 nm apart keep the 45 nm spacing that the rule deck asks for
+set m6_m7_cut_pitch  0.078
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.80
+set setup_margin     10
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+
+set repeater_cell    BUFx12f_ASAP7_75t_R
+set repeater_gap     0.108
+
+# Scan chains of the top's own flops. Chains 32 to 35 hold the core flops
+# and chain 36 the fabric flops; the reset synchronizers stay plain.
+set plain_flop       DFFHQNx1
+set scan_flop        SDFHx1
+set plain_flops      {\.release_(stage|done)}
+set sync_first_stage *first_stage*
+set chain_limit      1500
+set core_chains      {32 33 34 35}
+set fabric_chains    {36}
