@@ -146,7 +146,8 @@ $(TOP_SYNTH)/inputs.sha256: $(SLICE_LIB_SLOW)
 
 $(TOP_SYNTH)/netlist.v: $(TOP_SYNTH)/inputs.sha256
 	$(call logged,TOP=rat_top OUT=$(TOP_SYNTH) INCLUDE=$(INCLUDE) RTL="$(TOP_RTL)" \
-	    SDC=$(TOP_SDC) BLACKBOXES=rat_slice BLOCK_LIBS=$(SLICE_LIB_SLOW) $(SYNTH),$(TOP_SYNTH)/synth.log)
+	    SDC=$(TOP_SDC) BLACKBOXES=rat_slice BLOCK_LIBS=$(SLICE_LIB_SLOW) KEEP_MODULES=rat_spine_row \
+	    $(SYNTH),$(TOP_SYNTH)/synth.log)
 	@grep -h "^synthesis:" $(TOP_SYNTH)/synth.log
 
 $(TOP_DIR)/floorplan.sha256: FORCE
@@ -181,8 +182,10 @@ early-top: $(TOP_DIR)/place.odb
 .PHONY: all ci clean
 all: place-slice views-slice place-top
 
-# The flow as far as it goes at each level, with its checks
-ci: place-slice check-slice timing-slice early-slice place-top early-top
+# Sign-off checks on the sources, and the flow as far as it goes at each
+# level with its checks
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(SLICE_SYNTH) $(SLICE_DIR) $(TOP_SYNTH) $(TOP_DIR)

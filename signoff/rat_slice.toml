@@ -1,0 +1,47 @@
+# rat_slice: sign-off configuration of the hardened slice
+
+include = "signoff/rat_slice.limits.toml"
+design  = "designs/rat_slice.json"
+
+[files]
+synth = "build/synth/rat_slice/netlist.v"
+def   = "build/rat_slice/place.def"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rat_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rat_slice.shift.sdc"]
+
+# Port budgets of the slice, derived from the top's stage budgets
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.575]
+output_ns = [0.0, 0.575]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["model/sram/fakeram_32x46.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.v"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement"
