@@ -16,17 +16,19 @@ eight copies of the hardened slice ``rat_slice``. This document gives what
 is seen at the ports of both levels and at the AHB-Lite registers, fully
 enough to verify the block against it.
 
-The figures below are for the planned size, PREGS_PER_SLICE = 128 physical
-registers per slice. Widths that follow the size are given as formulas.
+The figures below are for the chosen size, PREGS_PER_SLICE = 144 physical
+registers per slice, the top of the accepted range of 64 to 144, taken
+because it comes nearest the cell estimate (runs record R01). Widths that
+follow the size are also given as formulas.
 
 .. table:: Size parameters
 
    ==================  ======================================  =========
-   Name                Definition                              Planned
+   Name                Definition                              Chosen
    ==================  ======================================  =========
-   PREGS_PER_SLICE     physical registers in one slice         128
-   TAG_W               clog2(PREGS_PER_SLICE), local tag bits  7
-   PTAG_W              TAG_W + 3, tag at the block's ports     10
+   PREGS_PER_SLICE     physical registers in one slice         144
+   TAG_W               clog2(PREGS_PER_SLICE), local tag bits  8
+   PTAG_W              TAG_W + 3, tag at the block's ports     11
    GROUPS              group numbers and history rows          64
    CHECKPOINTS         checkpoint ring entries                 64
    DSP_CREDITS         dispatch credits after reset            8
@@ -154,11 +156,12 @@ Port               Dir   Width  Description
 dsp_valid          out   1      A renamed group is presented this cycle
 dsp_group          out   6      Its group number
 dsp_op_valid       out   10     Copy of ``dec_op_valid``
-dsp_src_tag        out   300    Tag of source 3i+j in bits 10(3i+j)+9 to
-                                10(3i+j)
+dsp_src_tag        out   330    Tag of source 3i+j in bits 11(3i+j)+10 to
+                                11(3i+j)
 dsp_dst_valid      out   10     Copy of ``dec_dst_valid`` for valid operations
-dsp_dst_tag        out   100    New tag of operation i's destination
-dsp_prior_tag      out   100    Tag that operation i's destination held before
+dsp_dst_tag        out   110    New tag of operation i's destination, bits
+                                11i+10 to 11i
+dsp_prior_tag      out   110    Tag that operation i's destination held before
 dsp_credit         in    1      One dispatch credit returned
 =================  ====  =====  =============================================
 
@@ -196,7 +199,7 @@ rob_flush_keep      in    1      Keep flush (see below)
 rob_retire_valid    in    1      The oldest group retires
 rob_retire_group    in    6      Its group number
 rob_release_valid   in    10     Release i is present
-rob_release_tag     in    100    Tag of release i in bits 10i+9 to 10i
+rob_release_tag     in    110    Tag of release i in bits 11i+10 to 11i
 ==================  ====  =====  ============================================
 
 A flush is accepted at a rising edge at which ``rob_flush_valid`` and

@@ -2,7 +2,8 @@
 // rat_params.vh  Sizes shared by the slice and the top
 // ============================================================================
 
-localparam PREGS_PER_SLICE = 128;
+// The top of the accepted 64 to 144 range comes nearest the cell estimate
+localparam PREGS_PER_SLICE = 144;
 localparam TAG_W           = $clog2(PREGS_PER_SLICE);
 localparam PTAG_W          = TAG_W + 3;
 localparam COUNT_W         = TAG_W + 1;
