@@ -53,6 +53,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Modules that layout places apart keep their borders. Constants still pass
+# into them, so a copy may come out as a variant with fewer ports.
+foreach module [env_list KEEP_MODULES] {
+    set_keep_hierarchy $module
+}
+
 foreach box [env_list BLACKBOXES] {
     read_rtl -blackbox $box
 }
