@@ -151,29 +151,51 @@ $(TOP_SYNTH)/netlist.v: $(TOP_SYNTH)/inputs.sha256
 	@grep -h "^synthesis:" $(TOP_SYNTH)/synth.log
 
 $(TOP_DIR)/floorplan.sha256: FORCE
-	$(call stamp,$(TOP_NETLIST) $(wildcard flow/top/*.tcl) $(TOP_FLOW))
+	$(call stamp,$(TOP_NETLIST) $(addprefix flow/top/,floorplan.tcl strips.tcl pins.tcl) $(TOP_FLOW))
 
 $(TOP_DIR)/pdn.sha256: FORCE
 	$(call stamp,$(TOP_DIR)/floorplan.odb flow/top/pdn.tcl $(TOP_FLOW))
 
 $(TOP_DIR)/place.sha256: FORCE
-	$(call stamp,$(TOP_DIR)/pdn.odb $(wildcard flow/top/*.tcl) $(TOP_FLOW))
+	$(call stamp,$(TOP_DIR)/pdn.odb $(addprefix flow/top/,place.tcl pins.tcl column_buses.tcl \
+	    result_bus.tcl scan_stitch.tcl) $(TOP_FLOW))
+
+$(TOP_DIR)/groute.sha256: FORCE
+	$(call stamp,$(TOP_DIR)/place.odb flow/top/groute.tcl $(TOP_FLOW))
 
 $(TOP_DIR)/floorplan.sha256: $(TOP_NETLIST) $(SLICE_VIEWS)
 $(TOP_DIR)/pdn.sha256:       $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/place.sha256:     $(TOP_DIR)/pdn.odb
+$(TOP_DIR)/groute.sha256:    $(TOP_DIR)/place.odb
 
 $(TOP_DIR)/%.odb: $(TOP_DIR)/%.sha256
 	$(call logged,$(PNR) flow/top/$*.tcl,$(TOP_DIR)/$*.log)
 
-.PHONY: synth-top floorplan-top pdn-top place-top early-top
+# Heat map of the global route, from its guides and the grid's wires
+$(TOP_DIR)/groute_congestion.png: $(TOP_DIR)/groute.odb flow/top/congestion_map.py
+	python3 flow/top/congestion_map.py --def $(TOP_DIR)/groute.def --guide $(TOP_DIR)/groute.guide \
+	    --lef $(SLICE_LEF) --settings flow/top/settings.tcl \
+	    --png $@ --summary $(TOP_DIR)/reports/groute_congestion_map.txt
+
+.PHONY: synth-top floorplan-top pdn-top place-top groute-top early-top
 synth-top:     $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/floorplan.odb
 pdn-top:       $(TOP_DIR)/pdn.odb
 place-top:     $(TOP_DIR)/place.odb
+groute-top:    $(TOP_DIR)/groute.odb $(TOP_DIR)/groute_congestion.png
 
 early-top: $(TOP_DIR)/place.odb
 	signoff run signoff/rat_top.toml --early $(TOP_DIR)/place.def
+
+# Checks and timing of a stage in each mode, after placement unless
+# TOP_STAGE names another stage (groute)
+TOP_STAGE := place
+
+.PHONY: timing-top
+timing-top: $(TOP_DIR)/$(TOP_STAGE).odb
+	$(call logged,TOP_STAGE=$(TOP_STAGE) TOP_MODE=func $(PNR) flow/top/report.tcl,$(TOP_DIR)/timing.func.log)
+	$(call logged,TOP_STAGE=$(TOP_STAGE) TOP_MODE=shift $(PNR) flow/top/report.tcl,$(TOP_DIR)/timing.shift.log)
+	@grep -h "^timing" $(TOP_DIR)/timing.func.log $(TOP_DIR)/timing.shift.log
 
 # ----------------------------------------------------------------------------
 # Everything

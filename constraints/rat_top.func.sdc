@@ -68,19 +68,11 @@ set_output_delay {*}$fabric -min 0    [get_ports {ahb_rdata ahb_readyout ahb_res
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Each chain's ports are on the clock of its flops, with the budgets of the
-# core and fabric ports
-set_input_delay  {*}$core -max 330 [get_ports [concat $core_scan_in scan_en]]
-set_input_delay  {*}$core -min 0   [get_ports [concat $core_scan_in scan_en]]
-set_output_delay {*}$core -max 375 [get_ports $core_scan_out]
-set_output_delay {*}$core -min 0   [get_ports $core_scan_out]
-
-set_input_delay  {*}$fabric -max 1000 [get_ports $fabric_scan_in]
-set_input_delay  {*}$fabric -min 0    [get_ports $fabric_scan_in]
-set_output_delay {*}$fabric -max 1000 [get_ports $fabric_scan_out]
-set_output_delay {*}$fabric -min 0    [get_ports $fabric_scan_out]
-
-# The chains shift only in scan shift mode, whose constraints time their
-# ports; in this mode the ports carry nothing
-set_false_path -from [get_ports [concat $core_scan_in $fabric_scan_in]]
-set_false_path -to   [get_ports [concat $core_scan_out $fabric_scan_out]]
+# The chains carry nothing in this mode, and the specification gives their
+# ports no budget here. Each chain's ports are on the clock of its flops
+# with no outside delay, so that every scan input of a flop or a slice
+# stays timed without a false path.
+set_input_delay  {*}$core   0 [get_ports $core_scan_in]
+set_output_delay {*}$core   0 [get_ports $core_scan_out]
+set_input_delay  {*}$fabric 0 [get_ports $fabric_scan_in]
+set_output_delay {*}$fabric 0 [get_ports $fabric_scan_out]

@@ -130,9 +130,9 @@ swap_scan_flops $plain_flop $scan_flop scan_en $plain_flops
 # ----------------------------------------------------------------------------
 
 set strips [dict create \
-    north [list [expr {$column_top + $halo_y}] $die_height $north_modules] \
-    south [list 0 [expr {$south_height - $halo_y}] $south_modules] \
-    east  [list 0 [expr {$south_height - $halo_y}] $east_modules]]
+    north [list [expr {$column_top + $halo_y}] $die_height $north_modules $pins_north] \
+    south [list 0 [expr {$south_height - $halo_y}] $south_modules $pins_south] \
+    east  [list 0 [expr {$south_height - $halo_y}] $east_modules $pins_east]]
 source [file join [file dirname [info script]] strips.tcl]
 
 # ----------------------------------------------------------------------------

@@ -46,5 +46,6 @@ place_pins \
     -hor_layers       $pin_layer_ew \
     -ver_layers       $pin_layer_ns \
     -corner_avoidance $pin_corner_gap \
+    -min_distance     $pin_spacing -min_distance_in_tracks \
     -exclude          left:* \
     -exclude          right:$south_strip_top-[expr {[$pin_die dy] / double($pin_dbu)}]

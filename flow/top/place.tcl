@@ -36,16 +36,62 @@ global_placement -skip_io -density $place_density
 source [file join [file dirname [info script]] pins.tcl]
 
 # ----------------------------------------------------------------------------
-# Group broadcast
+# Buses to and from the slices
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] broadcast.tcl]
+source [file join [file dirname [info script]] column_buses.tcl]
+source [file join [file dirname [info script]] result_bus.tcl]
+
+# Other nets that cross the die, between the strips or from a strip to a
+# slice, as the first placement has them. The nets of the buses, which
+# reach a repeater or a row gate, keep their own layers.
+set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
+set long_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $long_net_fanout + 1} continue
+    set heights {}
+    set bus     0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isDoNotTouch]} {
+            set bus 1
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend heights $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend heights [[$bterm getBBox] yMin]
+    }
+    if {$bus || [llength $heights] < 2} continue
+    if {[tcl::mathfunc::max {*}$heights] - [tcl::mathfunc::min {*}$heights] > $long_net_span * $dbu} {
+        lappend long_nets [string map {[ \\[ ] \\]} [$net getName]]
+    }
+}
+set_net_routing -layers $long_layers [get_nets $long_nets]
+puts "place: [llength $long_nets] nets over $long_net_span um on $long_layers"
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $place_density
+# Buffers that the placer would add join no strip and would be kept out of
+# the strips, so the placer leaves the netlist as it is and the repairs
+# below buffer it.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+
+# The strips' regions guide the placer only. The legalizer and the repairs
+# take them as fences that keep every other cell out, so the buffers that
+# the repairs add in a strip would be moved far away. Once the strips'
+# cells stand in them, the regions are removed.
+foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -54,8 +54,13 @@ set macro_step_x     0.432
 
 set spine_width      20.0
 set repeater_channel 6.0
+
+# The south strip holds the merge, the checkpoint ring, flush control and
+# the AHB-Lite block, about 2,750 um2 of cells after repair. At 38.88 um
+# these fill about 40% of its rows, which leaves room to route the result
+# bus into the merge and the dispatch bus out to its pins.
 set north_strip      21.6
-set south_strip      30.24
+set south_strip      38.88
 set slice_halo       {1.0 1.0}
 
 # Modules whose registers are held to each strip. The checkpoint ring sits
@@ -80,6 +85,11 @@ set pins_east        {ahb_* hclk hresetn}
 set pins_clock       {clk rst_n}
 set clock_pin_span   10.0
 
+# Pins stand at least four tracks apart, so that the dispatch and ROB buses
+# spread over the south edge instead of packing below the merge, and leave
+# tracks between them for the wires into the strip
+set pin_spacing      4
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -103,12 +113,37 @@ set m6_m7_cut_pitch  0.078
 # ----------------------------------------------------------------------------
 
 set place_density    0.80
-set setup_margin     10
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 
+# Repair keeps 40 ps in hand, because the merge's fanout nets in the crowded
+# middle of the south strip route 30 to 70 ps slower than placement
+# estimates them.
+set setup_margin     40
+
+# Buses to and from the slices run on M6 and M7, which the slices leave
+# free: the input buses over the slice columns, the result bus down the
+# spine and over the columns beside it. A trunk between two rows is about
+# 106 um long and costs some 20 ps of wire behind its repeater.
+set column_buses     {grp_* rel_* rsr_* walk_*}
+set column_layers    M6-M7
 set repeater_cell    BUFx12f_ASAP7_75t_R
 set repeater_gap     0.108
+
+# The row gates and repeaters of the result bus are SLVT, which the core's
+# leakage budget keeps for the S1 loop and the paths across the die. The
+# last row's trunks, into the south strip, may also take M5 in the spine.
+set result_rows      u_row
+set result_flavour   SL
+set result_repeater  BUFx12f_ASAP7_75t_SL
+set result_layers    M6-M7
+set last_row_layers  M5-M7
+
+# Other nets that cross the die, between the strips or from a strip to a
+# slice, are estimated and routed on the upper layers as well
+set long_net_span    100.0
+set long_net_fanout  32
+set long_layers      M5-M7
 
 # Scan chains of the top's own flops. Chains 32 to 35 hold the core flops
 # and chain 36 the fabric flops; the reset synchronizers stay plain.
@@ -119,3 +154,13 @@ set sync_first_stage *first_stage*
 set chain_limit      1500
 set core_chains      {32 33 34 35}
 set fabric_chains    {36}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M2 to M5 keep the kit's reserve for pin access and vias. M6 and M7 hold
+# no cell pins here and carry the long bus trunks, with vias only at the
+# repeaters and at the drops into the spine, and their power straps are
+# already taken out of the capacity, so a smaller reserve is held there.
+set grt_adjustments  {M2-M5 0.25 M6-M7 0.10}

@@ -2,12 +2,13 @@
 # strips.tcl  Regions that hold each strip's logic
 # ============================================================================
 
-# Sourced by the floorplan with the dict strips: name {y_low y_high modules}.
-# Each strip is a region that holds the registers and clock gates of its
-# modules, found by name, and the logic that feeds only them, found by
-# tracing back from their inputs. Cells of no strip are placed outside the
-# regions, so that logic shared between strips, and the merge gates that
-# the slices drive, stay in the spine.
+# Sourced by the floorplan with the dict strips: name {y_low y_high modules
+# pins}. Each strip is a region that holds the registers and clock gates of
+# its modules, found by name, the gates that drive its output pins, and the
+# logic that feeds only these, found by tracing back from their inputs.
+# Cells of no strip are placed outside the regions, so that logic shared
+# between strips, and the merge gates that the slices drive, stay in the
+# spine.
 
 proc strip_members {modules} {
     set members {}
@@ -43,9 +44,21 @@ proc cell_area {insts} {
     return $area
 }
 
+proc is_register {inst} {
+    regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Starting points of the trace back: each strip's own cells, and for logic
-# that must stay free, the slices, the registers of no strip and the
-# drivers of output ports
+# that must stay free, the slices and the registers of no strip
 set owner  {}
 set starts {}
 dict for {strip spec} $strips {
@@ -55,19 +68,26 @@ dict for {strip spec} $strips {
     }
 }
 
-set free {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ([regexp {^(DFF|SDF|ICG)} [$master getName]] && ![dict exists $owner [$inst getName]])} {
-        dict set free [$inst getName] $inst
-    }
-}
+# The gates that drive output pins join the strip on whose edge the pins
+# lie, so that the placer keeps them between their registers and the pins
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [set net [$bterm getNet]] eq "NULL"} continue
-    foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && ![dict exists $owner [[$driver getInst] getName]]} {
-            dict set free [[$driver getInst] getName] [$driver getInst]
+    dict for {strip spec} $strips {
+        if {![matches_any [$bterm getName] [lindex $spec 3]]} continue
+        foreach driver [$net getITerms] {
+            set inst [$driver getInst]
+            if {![$driver isOutputSignal] || [dict exists $owner [$inst getName]]} continue
+            if {[[$inst getMaster] isBlock] || [is_register $inst]} continue
+            dict set starts $strip [$inst getName] $inst
+            dict set owner [$inst getName] $strip
         }
+    }
+}
+
+set free {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ([is_register $inst] && ![dict exists $owner [$inst getName]])} {
+        dict set free [$inst getName] $inst
     }
 }
 dict set starts free $free
@@ -89,11 +109,41 @@ dict for {strip members} $starts {
                 set source [$driver getInst]
                 set name   [$source getName]
                 if {[dict exists $owner $name] || [dict exists $seen $name]} continue
-                if {[[$source getMaster] isBlock] || [regexp {^(DFF|SDF|ICG)} [[$source getMaster] getName]]} continue
+                if {[[$source getMaster] isBlock] || [is_register $source]} continue
                 if {[driven_by_macro $source]} continue
                 dict set seen $name 1
                 dict lappend reached $name $strip
                 lappend queue $source
+            }
+        }
+    }
+}
+
+# Buffers and inverters behind a strip's register that no strip alone
+# reads join that register's strip. Left free, they would be placed between
+# their loads, and the register's own strip or the repeaters of the slice
+# buses would reach them by a detour.
+set joined 1
+while {$joined} {
+    set joined 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $owner $name] || [[$inst getMaster] isBlock] || [is_register $inst]} continue
+        if {[dict exists $reached $name] && [dict get $reached $name] in [dict keys $strips]} continue
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1} continue
+        foreach driver [[lindex $inputs 0] getITerms] {
+            set source [[$driver getInst] getName]
+            if {[$driver isOutputSignal] && [dict exists $owner $source]} {
+                set strip [dict get $owner $source]
+                dict set owner $name $strip
+                dict set starts $strip $name $inst
+                set joined 1
             }
         }
     }
