@@ -70,9 +70,13 @@ set_output_delay {*}$fabric -min 0    [get_ports {ahb_rdata ahb_readyout ahb_res
 
 # The chains carry nothing in this mode, and the specification gives their
 # ports no budget here. Each chain's ports are on the clock of its flops
-# with no outside delay, so that every scan input of a flop or a slice
-# stays timed without a false path.
-set_input_delay  {*}$core   0 [get_ports $core_scan_in]
-set_output_delay {*}$core   0 [get_ports $core_scan_out]
-set_input_delay  {*}$fabric 0 [get_ports $fabric_scan_in]
-set_output_delay {*}$fabric 0 [get_ports $fabric_scan_out]
+# with a 100 ps outside delay, so that every scan input and output stays
+# timed without a false path.
+set_input_delay  {*}$core   -max 100 [get_ports $core_scan_in]
+set_input_delay  {*}$core   -min 0   [get_ports $core_scan_in]
+set_output_delay {*}$core   -max 100 [get_ports $core_scan_out]
+set_output_delay {*}$core   -min 0   [get_ports $core_scan_out]
+set_input_delay  {*}$fabric -max 100 [get_ports $fabric_scan_in]
+set_input_delay  {*}$fabric -min 0   [get_ports $fabric_scan_in]
+set_output_delay {*}$fabric -max 100 [get_ports $fabric_scan_out]
+set_output_delay {*}$fabric -min 0   [get_ports $fabric_scan_out]
