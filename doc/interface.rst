@@ -77,14 +77,16 @@ OKAY and correct data. It never waits without bound.
 
 The first decode transfer after a core reset can complete at the first clk
 edge at which ``dec_ready`` is high. ``dec_ready`` and ``rob_flush_ready``
-are high from the fourth clk edge after ``rst_n`` rises, so that a transfer
+are high from the fifth clk edge after ``rst_n`` rises, so that a transfer
 can complete at that edge.
 
 2.2  Fabric reset alone
 -----------------------
 
-While ``hresetn`` is low the AHB-Lite slave holds ``ahb_readyout`` high,
-drives an OKAY response and ignores transfers. The CONTROL register returns
+While ``hresetn`` is low the manager must drive IDLE transfers, as
+AHB-Lite requires, and the slave holds ``ahb_readyout`` high and drives an
+OKAY response. A transfer started while ``hresetn`` is low is outside the
+protocol, and its outcome is not specified. The CONTROL register returns
 to its reset value. Renaming, restores and the counters in the core domain
 continue. A request that was in flight into the core domain when the fabric
 reset was asserted completes in the core domain, and its answer is dropped.
