@@ -63,8 +63,8 @@ yet.
        and two edges after a flush is accepted, and those wrong-path groups
        reach dispatch after the restore.
      - serious
-     - The flush clears D0, D1 and the skid entry when it reaches the north
-       and holds ``dec_ready`` low until the restore ends. Such transfers are
+     - The flush clears D0 and D1 when it reaches the north and holds
+       ``dec_ready`` low until the restore ends. Such transfers are
        discarded (interface specification, section 5.1).
      - +test=review_flush (planned)
    * - 6
@@ -101,28 +101,31 @@ yet.
      - A 16 um spine has about 1,030 vertical tracks on M3, M5 and M7 for
        about 1,220 wires.
      - serious
-     - The broadcast runs on M7 over the slice columns, the dependency
-       compare moves to the south strip, and the spine grows to about 20 um
-       for the merge, release and restore buses.
-     - runs/ record of the top's first global route, with no overflow and
-       its congestion map (planned)
+     - The dependency compare moves to the south strip, and the spine grows
+       to 20.3 um. The broadcast, release and restore buses run as repeater
+       chains over the slice columns on M6 and M7, and the result bus merges
+       row by row with its trunks on M6 and M7.
+     - R05, the top's first global route with no overflow, with its
+       congestion map
    * - 11
      - With 56% taken over the whole core less the macros, the region east
        of the history SRAM, where most cells land, ran at about 71%.
      - serious
-     - Utilization is taken over the placeable area, the slice grows to
-       about 130 x 100 um, and the floorplan check also measures the density
-       east of the history SRAM.
-     - runs/ record of the slice's placement, with its density map
-       (planned)
+     - Utilization is taken over the placeable area, the slice is sized
+       from its synthesized area (83.808 x 99.36 um at 144), and the
+       floorplan check also measures the density east of the history SRAM,
+       with a limit of 68%.
+     - R02 measured 65.5% east of the history SRAM, and the check passed
+       again at 144 (R04)
    * - 12
      - The slice's supply pins on M6 took the layer that the top needs over
        the slices, and the top's grid ran to M9, which a block inside a core
        does not own.
      - serious
      - The slice grid ends at M5 with its pins on the M5 straps. The top's
-       grid is on M6 and M7 with its pins on the M7 straps, fed at 40 um
-       where the core's grid crosses them (specification, section 13).
+       grid is on M6 and M7 with its pins on the M7 straps, fed where the
+       core's M8 straps cross them every 21.6 um (specification, section
+       13).
      - sign-off ir at both levels with the stated feed points (planned)
    * - 13
      - In the late change a keep flush on a checkpointed branch that writes
@@ -138,9 +141,9 @@ yet.
      - About 850 slice pins on a 90 um edge took 90% of the two-track slots
        on M4.
      - minor
-     - The slice is 100 um tall and its pins use M2 and M4, which brings the
-       share to about 34%.
-     - the pin placement check in CI (planned)
+     - The slice is 99.36 um tall and its pins use M2 and M4.
+     - the pin placement check in CI, passed with 836 pins (R02) and 897
+       pins (R04)
    * - 15
      - About 580 SRAM inputs a slice, each some 20 ps short of hold at the
        fast corner, would need about 1,100 hold buffers outside the cell

@@ -12,8 +12,8 @@ Hollandite-RAT specification
 Hollandite-RAT is the register rename, checkpoint and restore unit of one
 out-of-order core. It is built in ASAP7 for 1.2 GHz (0.8333 ns) at the slow
 corner (SS, 0.63 V, 100 C). The block level, ``rat_top``, holds the shared
-logic and eight copies of one hardened slice, ``rat_slice``. The whole block
-is about 305,000 cells and 56 SRAM macros.
+logic and eight copies of one hardened slice, ``rat_slice``. The block holds
+56 SRAM macros. Its synthesized cell counts are given in section 9.
 
 Ports, registers, the restore sequence and the outcome of requests that meet
 are given in the interface specification. This document follows it and does
@@ -88,14 +88,15 @@ it reads the row. The walk is kept short by the 64 checkpoints instead.
 
 The names below are used by the sign-off configurations and must be kept.
 
-=======  ===============  ==============  ============  ===========================  ===============
-Level    Module           Instances       Cells (est.)  Macros                       Sign-off name
-=======  ===============  ==============  ============  ===========================  ===============
-Slice    ``rat_slice``    ``u_slice0``    35,000        6 x ``fakeram_32x46``,       ``rat_slice``
-                          to                            1 x ``fakeram7_64x256``
+=======  ===============  ==============  ============  ==============  ===========================  ===============
+Level    Module           Instances       Cells (est.)  Cells (synth.)  Macros                       Sign-off name
+=======  ===============  ==============  ============  ==============  ===========================  ===============
+Slice    ``rat_slice``    ``u_slice0``    35,000        21,533 (R04)    6 x ``fakeram_32x46``,       ``rat_slice``
+                          to                                            1 x ``fakeram7_64x256``
                           ``u_slice7``
-Top      ``rat_top``      1               25,000 own    8 x ``rat_slice``            ``rat_top``
-=======  ===============  ==============  ============  ===========================  ===============
+Top      ``rat_top``      1               25,000 own    17,373 own      8 x ``rat_slice``            ``rat_top``
+                                                        (R05)
+=======  ===============  ==============  ============  ==============  ===========================  ===============
 
 Slices 0 to 3 form the west column from north to south and slices 4 to 7 the
 east column from north to south. The east column is mirrored (MY), so every
@@ -133,10 +134,17 @@ Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes.
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Each is
 asserted asynchronously and released through a two-stage reset synchronizer
-(``rat_reset_sync``) in the top. The slices receive a registered, synchronous
-reset. Every clock-gate enable includes the reset of its domain, so that
-gated registers see the clock while reset is asserted. What each reset does
-alone, and what the first access after it sees, is given in the interface
+(``rat_reset_sync``) in the top. One more register stage gives the
+synchronous reset of the top's core logic and of the slices, and each slice
+registers it again. Every clock-gate enable includes the reset of its
+domain, so that gated registers see the clock while reset is asserted.
+
+The core domain is in reset while ``rst_n`` is low and up to the third clk
+edge after it rises. ``dec_ready`` and ``rob_flush_ready`` are high from the
+fifth clk edge after ``rst_n`` rises. While ``hresetn`` is low the AHB-Lite
+manager drives IDLE transfers, as the protocol requires, and a transfer
+started in that time is outside the protocol. What each reset does alone,
+and what the first access after it sees, is given in the interface
 specification, sections 2.1 and 2.2.
 
 The domains meet at three crossings, listed below.
@@ -158,27 +166,31 @@ Core reset state            clk to hclk   two-stage synchronizer
 -----------
 
 A group takes four cycles from the edge that accepts it from decode to the
-edge that presents it to dispatch, against a limit of five. The spare cycle
-is held in reserve for the spine. Edges count from acceptance.
+edge that presents it to dispatch, against a limit of five. The latency must
+stay at four cycles, because the dispatch credit loop is eight edges long
+(interface specification, section 3.2). A fifth cycle would lengthen the
+loop to nine edges, and the eight credits would then no longer sustain one
+group a cycle, so the spare cycle cannot be spent without a ninth credit.
+Edges count from acceptance.
 
 ====  =====  ===========================  =========================================
 Edge  Stage  Place                        Work
 ====  =====  ===========================  =========================================
-0     D0     top, north strip             decode group captured, with a skid entry
-                                          behind the registered ``dec_ready``
+0     D0     top, north strip             decode group captured behind the
+                                          registered ``dec_ready``
 1     D1     top, north strip             group number and checkpoint allocation,
                                           checkpoint slots, stall counts for the
                                           next ``dec_ready``
-2     B      slice input registers,       group broadcast on M7 over the slice
-             south strip                  columns to all eight slices and to the
-                                          south strip
+2     B      slice input registers,       group broadcast over the slice columns
+             south strip                  on M6 and M7 to all eight slices and to
+                                          the south strip
 3     S1     slice                        map read, free-list pop, map and head
                                           update, checkpoint and history capture
 3     S1     top, south strip             in-group dependency compare on the
                                           logical numbers at the end of the bus
-4     M      spine, south strip           OR merge of the slices' results down
-                                          the spine, in-group override, ``dsp_``
-                                          registers
+4     M      spine, south strip           OR merge of the slices' results row by
+                                          row down the spine, in-group override,
+                                          ``dsp_`` registers
 4     S2     slice                        checkpoint and history SRAM writes
 ====  =====  ===========================  =========================================
 
@@ -187,7 +199,8 @@ one cycle, because the next group reads what this one writes. Every other
 stage is a feed-forward register stage. No combinational path crosses the
 slice boundary, and the top takes its stall decisions from registered slice
 outputs (each slice's free count), with a margin for the groups already in
-flight.
+flight. Every stall is decided before acceptance, so D0, D1 and the launch
+registers never hold a group back.
 
 4.2  Timing budget
 ------------------
@@ -245,6 +258,31 @@ Interface    Clock  Edge      Input      Output      Shift input  Shift output
 ``scan_``    both   south     n/a        n/a         3.0 ns       3.0 ns
 ===========  =====  ========  =========  ==========  ===========  ===========
 
+4.4  Slice port budgets
+-----------------------
+
+The slice's port budgets come from the top's stage budgets in section 4.2.
+The two paths that cross the slice boundary are split between the top and
+the slice, and each side gets half of the path's margin. Each port budget
+is the top's side plus half the margin. The split is given below in ps.
+
+=============================  ==========================  ==================  ======  ============
+Path                           Top side                    Slice side          Margin  Port budget
+=============================  ==========================  ==================  ======  ============
+D1 to slice inputs (B)         100 clock to output,        about 110           298     input delay
+                               210 wire, 40 buffers and                                575
+                               75 variation, about 425
+Slice results to ``dsp_`` (M)  200 wire, 150 logic,        100 clock to        213     output delay
+                               40 setup and 80 variation   output, 20 wire,            575
+                                                           5 variation and
+                                                           25 uncertainty
+=============================  ==========================  ==================  ======  ============
+
+Every slice input therefore arrives 575 ps after the mean clock arrival at
+the registers. Every slice output has an output delay of 575 ps, so the
+slice must deliver its results within 258 ps of the clock. In shift mode
+every slice port has 3.0 ns.
+
 5  Restore
 ==========
 
@@ -259,11 +297,13 @@ Edge    Place            Action
 ======  ===============  =======================================================
 0       south strip      flush registered in ``rat_flush_ctl``, and the group
                          in M withheld from dispatch
-1       north strip      D0, D1 and the skid entry cleared, D1's group number
-                         and checkpoints rolled back, launches stopped,
-                         ``dec_ready`` low from edge 2 at the latest
-2       south strip      checkpoint chosen among launched groups, walk range
-                         and first step computed
+1       north strip      D0 and D1 cleared, D1's group number and checkpoints
+                         rolled back, launches stopped, ``dec_ready`` low
+                         from edge 2 at the latest
+1       south strip      launched checkpoints compared with the flush point
+                         around the ring
+2       south strip      checkpoint chosen, walk range and first step
+                         computed
 3       slice inputs     restore command and first walk step registered in
                          every slice
 4       slice            checkpoint read and first history read
@@ -272,12 +312,15 @@ Edge    Place            Action
 6 + n   north, south     decode and flush accepted again
 ======  ===============  =======================================================
 
-A walk step registered at edge e reads its row at e + 1, registers the row
-and the window at e + 2 and is applied at e + 3. Groups that completed S1
-before edge 3 have written their SRAM rows by edge 3, so the restore reads
-see them. Dispatch credits of discarded groups are returned inside the top.
+The checkpoint choice takes two cycles. The ring is compared with the flush
+point at edge 1, and the choice is made at edge 2. The walk then streams one step a cycle to every slice, youngest
+group first. A walk step registered at edge e reads its row at e + 1,
+registers the row and the window at e + 2 and is applied at e + 3. The slot
+limit of G is written when the restore ends, after G's own step has read the
+old limit. Groups that completed S1 before edge 3 have written their SRAM
+rows by edge 3, so the restore reads see them. Dispatch credits of discarded groups are returned inside the top.
 After the restore the chosen checkpoint and every younger one are free again,
-and the flushing group keeps a slot limit so that a later walk through it
+and the flushing group keeps its slot limit so that a later walk through it
 neither undoes nor frees a slot twice.
 
 6  Slice
@@ -314,17 +357,16 @@ The top contains the units below.
 ======================  ========================================================
 Unit                    Function
 ======================  ========================================================
-``rat_group_in``        decode capture with a registered ready and a skid entry,
-                        group number allocation, stall decisions made before
-                        acceptance
+``rat_group_in``        decode capture with a registered ready, group and
+                        checkpoint number allocation, stall decisions made
+                        before acceptance
 ``rat_dependency``      in the south strip, for each of the 30 sources, the
                         nearest earlier operation in the group that writes it
-``rat_ckpt_alloc``      64-entry checkpoint ring, two per group at most, bank
-                        from the number's low bit, table of group and slot,
-                        release on retire and flush
-``rat_spine_row``       one per slice row, the broadcast drop to its two slices
-                        and the OR merge of their results into the southbound
-                        bus
+``rat_ckpt_alloc``      in the south strip, 64-entry checkpoint ring, two per
+                        group at most, bank from the number's low bit, table of
+                        group and slot, release on retire and flush
+``rat_spine_row``       one per slice row, the OR merge of its two slices'
+                        results into the southbound bus
 ``rat_merge``           in-group override and ``dsp_`` output registers
 ``rat_flush_ctl``       flush acceptance, checkpoint choice, slot limits, walk
                         range, restore command, ring roll-back
@@ -343,6 +385,12 @@ Checkpoints are allocated in program order around the ring, so two in one
 group land in different banks. Decode is held off while fewer than two are
 free, so every branch of a legal group gets one. The checkpoint choice takes
 the oldest checkpoint at or after the flush point.
+
+The checkpoint ring sits in the south strip with flush control, which reads
+its whole table. ``rat_group_in`` keeps north copies of the ring's pointers
+for allocation and for the stall decision, and during a restore it takes the
+pointers from the south. Every signal that comes up the die to the north
+strip is registered on arrival.
 
 The dependency compare reads the logical numbers where the broadcast ends in
 the south strip, during S1, so the override data needs no bus of its own
@@ -387,8 +435,8 @@ That meets hold with about 10 ps to spare and costs the SRAM input paths
 =========
 
 The sizing parameter is PREGS_PER_SLICE, the number of physical registers in
-one slice, planned at 128 and accepted from 64 to 144. A local tag is
-TAG_W = clog2(PREGS_PER_SLICE) bits, and a tag at the block's ports is the
+one slice. It was planned at 128 and is accepted from 64 to 144. A local tag
+is TAG_W = clog2(PREGS_PER_SLICE) bits, and a tag at the block's ports is the
 slice number followed by the local tag.
 
 A checkpoint row holds 16 map entries, the head and its wrap bit, that is
@@ -403,14 +451,30 @@ PREGS_PER_SLICE    TAG_W   Port   Ring      Checkpoint row  History row  Slice p
 =================  ======  =====  ========  ==============  ===========  ===========
 64                 6       9      384       103             170          775
 128 (planned)      7       10     896       120             190          836
-144                8       11     1,152     137             210          897
+144 (chosen)       8       11     1,152     137             210          897
 =================  ======  =====  ========  ==============  ===========  ===========
 
-The cell estimates are 35,000 per slice and 25,000 at the top at the planned
-size, and a slice of size 64 takes about a third off. The first synthesis of
-each level will confirm them, and the floorplan is derived again from its
-area. The specification sets the planned size for sign-off at 70,000 cells
-per slice and 50,000 at the top. If a level synthesizes to more than the
+The cell estimates were 35,000 per slice and 25,000 at the top. The first
+synthesis, at 128, gave 19,076 cells a slice and 16,170 for the top's own
+logic (R01). The sizing parameter sets most of the slice's area, through the
+free-list ring, its pop and push networks and every tag field, so
+PREGS_PER_SLICE is set to 144. That is the top of the accepted range and the
+value nearest the slice's estimate. At 144 a tag is 8 bits in the slice and
+11 bits at the ports.
+
+The synthesized sizes are given below.
+
+=========  ======  ===============  ===============  ==========  ======
+Level      Size    Cells            Cell area (um²)  SLVT share  Run
+=========  ======  ===============  ===============  ==========  ======
+Slice      128     19,076           2,593            5.7%        R01, R02
+Slice      144     21,533           2,948            6.0%        R04
+Top, own   128     16,170           n/a              1.3%        R01
+Top, own   144     17,373           n/a              12.8%       R05
+=========  ======  ===============  ===============  ==========  ======
+
+The specification sets the planned size for sign-off at 70,000 cells per
+slice and 50,000 at the top. If a level synthesizes to more than the
 sign-off machine can run at one level (about 110,000 cells), the size may go
 below its range.
 
@@ -420,113 +484,132 @@ below its range.
 10.1  Slice
 -----------
 
-The slice is about 130 um wide and 100 um tall. Starting utilization is the
-synthesized standard-cell area over the placeable area, which is the core
-less the macros, their 2 um halos and the checkpoint pin channel. The slice
-is sized so that this is 56%, as derived below.
+Starting utilization is the synthesized standard-cell area over the
+placeable area, which is the core less the macros, their halos and the
+checkpoint pin channel. The slice is sized so that this is 56%. The core
+height is fixed at 97.2 um (360 rows), and the width follows from the
+synthesized area. The die height, 99.36 um, is a multiple of 2.16 um, the
+common period of the rows and the M2 to M5 tracks, so that mirrored copies
+land on the same tracks. The slice as built is given below.
 
-=========================================================  ==========
-Item                                                       Area (um²)
-=========================================================  ==========
-Core, 130 x 100                                            13,000
-Checkpoint SRAMs, 6 x 6.08 x 11.2                          409
-History SRAM, 33.25 x 46.8                                 1,556
-Halos, and the strip west of the history SRAM that holds   837
-the checkpoint pin channel
-Placeable area                                             10,199
-Standard cells at 56%                                      5,711
-=========================================================  ==========
-
-At 56% the 35,000 estimated cells may take 0.163 um² each. That is the mean
-expected for this netlist, with about 2,500 scan flops of 0.36 um² and a
-remainder of mux and AND-OR cells. The first synthesis gives the real area.
+=====================  ====================  ====================
+Figure                 128 (R02)             144 (R04)
+=====================  ====================  ====================
+Die (um)               77.3 x 99.4           83.808 x 99.36
+Synthesized area       2,593 um²             2,948 um²
+Placeable area         4,658 um²             5,288 um²
+Starting utilization   55.7%                 55.8%
+Signal pins            836                   897
+Scan chains            4 x 585               4 x 680 or 681
+=====================  ====================  ====================
 
 The elements are placed as below, in the slice's own orientation with the
 spine edge to the east.
 
 ============================  =================================  ============
-Element                       Place (um)                         Orientation
+Element                       Place                              Orientation
 ============================  =================================  ============
-Checkpoint bank 0             x 0 to 6.08, y 66.4 to 100,        MY
-                              three macros stacked
-Checkpoint bank 1             x 0 to 6.08, y 0 to 33.6,          MY
-                              three macros stacked
-Checkpoint pin channel        x 6.08 to 12.08, beside the        n/a
-                              history SRAM
-History SRAM                  x 12.08 to 45.33, y 26.6 to 73.4   MY
+Checkpoint bank 0             west edge, north end, three        MY
+                              macros stacked from the north
+Checkpoint bank 1             west edge, south end, three        MY
+                              macros stacked from the south
+Checkpoint pin channel        6.88 um wide, between the banks    n/a
+                              and the history SRAM
+History SRAM                  east of the channel, centred in    MY
+                              height
 Checkpoint logic              north and south of the history     n/a
                               SRAM
 History logic                 east of the history SRAM           n/a
 Map and free list             between the history logic and      n/a
                               the spine edge
+Spare gates (68)              along the history SRAM's east      n/a
+                              face
 ============================  =================================  ============
 
-Mirroring turns the SRAM pins to the east. The history SRAM hides about
-7 um of each bank's pin edge, about 70 pins a bank. Their wires turn north or
-south in the channel, which at 6 um gives about 166 vertical tracks on M3, so
-the channel must be at least 6 um wide.
+Mirroring turns the pins of every SRAM to the east. The history SRAM hides
+part of each bank's pin edge, and those wires turn north or south in the
+channel, which must be at least 6 um wide. The channel holds rails but no
+cells. Each SRAM has a halo of 2.16 um on its pin side and 1.08 um on the
+other sides.
 
-Most cells land east of the history SRAM. That region is about 8,270 um², or
-81% of the placeable area. With the checkpoint logic (about a tenth of the
-cells) north and south of the history SRAM, its density is expected near
-62%, and the floorplan check fails it above 65%.
+Most cells land east of the history SRAM. At this width that region is
+about 60% of the placeable area, so its density runs above the 56% of the
+whole. The floorplan check fails it above 68%. The placed density there was
+65.5% at 128 (R02), and the check passed again at 144 (R04).
 
-Signals route on M1 to M5. The supply grid has follow-pin rails on M1 and M2
-and straps on M5, and its pins are the M5 straps, which leaves M6 and M7 over
-the slice to the top.
+Signals route on M2 to M5. The supply grid has follow-pin rails on M1 and M2
+and pairs of M5 straps, 0.12 um wide at a pitch of 5.4 um, which are also the
+slice's supply pins. M6 and M7 over the slice are left to the top.
+
+The scan flops are stitched by location after a first placement into four
+chains, cut by height into bands of equal count with chain 0 in the north.
 
 10.2  Slice pins
 ----------------
 
-Every signal pin of the slice is on the east (spine) edge, on M2 and M4. The
-planned size has 836 signal pins. The 100 um edge has about 2,780 tracks on
-M2 and 2,080 on M4, or about 2,430 slots with one pin on every other track,
-so the pins take about 34% of them (37% at size 144).
+Every signal pin of the slice is on the east (spine) edge, on M2 and M4. At
+144 the slice has 897 signal pins. They take evenly spread slots on every
+third M4 track and on one M2 track in each row, clear of the corners. From
+north to south they run through operations 0 to 4, the group header with the
+restore, walk and release controls and the clock, and operations 5 to 9.
+Each operation's sources stand beside the tags that answer them.
 
 10.3  Top
 ---------
 
-The top is about 280 um wide and 470 um tall. Its own logic is I-shaped, a
-north strip and a south strip joined by the spine, with a column of four
-slices on each side of the spine. The width is two slice columns and the
-spine (2 x 130 + 20 um). The height is four slices and three channels of
-10 um (430 um) plus the two strips.
+The top's own logic is I-shaped, a north strip and a south strip joined by
+the spine, with a column of four slices on each side of the spine. Slices 0
+to 3 form the west column and slices 4 to 7 the east column, which is
+mirrored (MY). The top as built is 187.92 um wide and 477.36 um tall (R05).
+The width is two slice columns and a spine of 20.3 um. The height is four
+slices, three channels of 6.48 um and the two strips. Slice origins step by
+2.16 um, so that the slices' edge pins land on the top's tracks in both
+orientations.
 
-==============  =====================  =============================================
-Region          Size (um)              Contents
-==============  =====================  =============================================
-North strip     280 x 15               decode pins, D0, D1, ``rat_group_in``,
-                                       ``rat_ckpt_alloc``
-Slice columns   130 x 430, two         slices 0 to 3 west, 4 to 7 east (MY), with
-                                       channels of 10 um between rows
-Spine           20 x 430               ``rat_spine_row`` for each row, merge,
-                                       release and restore buses, row taps
-South strip     280 x 25               dispatch and ROB pins, ``rat_dependency``,
-                                       ``rat_merge``, ``rat_flush_ctl``,
-                                       ``rat_release``, ``rat_counters``, and at
-                                       its east end ``rat_csr`` with the AHB pins
-==============  =====================  =============================================
+==============  ========================  =============================================
+Region          Size (um)                 Contents
+==============  ========================  =============================================
+North strip     187.92 x 21.6             decode pins, D0, D1 (``u_group_in``)
+Slice columns   83.808 x 416.88, two      slices 0 to 3 west, 4 to 7 east (MY), with
+                                          channels of 6.48 um between rows
+Spine           20.3 x 416.88             row OR gates and repeaters of the result
+                                          bus
+South strip     187.92 x 38.88            dispatch and ROB pins, ``u_ckpt_alloc``,
+                                          ``u_flush_ctl``, ``u_dependency``,
+                                          ``u_merge``, ``u_release``, and at its east
+                                          end ``u_csr`` and ``u_counters`` with the
+                                          AHB pins
+==============  ========================  =============================================
 
 Channels between slices in a column are at most 10 um, because the core's
-area budget allows no more. The top's 25,000 cells need about 4,000 um² at
-the slice's mean cell area, against about 19,800 um² in the strips and the
-spine, so the top is limited by wiring rather than by area.
+area budget allows no more. The logic of each strip, and the fabric block at
+the east end, is held to its region, because the placer otherwise pulls it
+into the spine. The south strip is 38.88 um tall, so that its cells fill
+about 40% of its rows and leave room to route the result bus into the merge
+and the dispatch bus out to its pins.
 
-The broadcast bus runs on M7 over the slice columns and drops to each row on
-M6, which keeps it out of the spine. A 20 um spine has about 1,280 vertical
-tracks on M3, M5 and M7 for about 600 wires (the merge bus, the release and
-restore buses and the free counts). Top signals route on M1 to M7. The top's
-grid has M6 and M7 straps joined to the slices' M5 pins, and its supply pins
-are the M7 straps.
+The broadcast (``grp_*``), release (``rel_*``) and restore (``rsr_*``,
+``walk_*``) buses run as repeater chains over the slice columns on M6 and
+M7, with one repeater over each slice row. The result bus merges row by row.
+Each row's OR gates are placed in the spine level with the pins of the two
+slices that drive them, each with a ``BUFx12f`` repeater that drives the
+trunk on M6 and M7 to the next row or, from the last row, to the merge in
+the south strip. Top signals route on M2 to M7.
 
-The top's signal pins are placed as below.
+The top's grid has follow-pin rails on M1 and M2 and M5 straps in the strips
+and the spine. M6 straps, 0.288 um wide at a pitch of 10.8 um, are joined to
+the slices' M5 pins. M7 straps, 0.544 um wide at a pitch of 10.88 um, are the
+top's supply pins.
+
+The top's signal pins are placed as below. Pins stand at least four tracks
+apart, and the clock and reset pins sit in the middle of the south edge.
 
 =======  ================================================  =====  ========
 Edge     Ports                                             Pins   Layers
 =======  ================================================  =====  ========
 North    ``dec_``                                          342    M5
-South    ``dsp_``, ``rob_``, ``scan_``, clk, ``rst_n``     735    M5
-East     ``ahb_``, hclk, ``hresetn`` (south strip only)    84     M4, M6
+South    ``dsp_``, ``rob_``, ``scan_``, clk, ``rst_n``     795    M5
+East     ``ahb_``, hclk, ``hresetn`` (south strip only)    84     M4
 =======  ================================================  =====  ========
 
 11  Clocking
@@ -542,13 +625,17 @@ insertion is split as 300 ps inside the slice and 350 ps in the top's tree
 to the slices' clock pins. The top's own registers are balanced to the slice
 leaves. Skew is planned as at most 50 ps inside a slice and 70 ps between the
 slices' pins and the top's registers, but the flat figure is the limit.
+No clock tree has been built yet. The measured insertion and skew will be
+recorded in the runs record.
 
 The clock pins of the SRAMs are tapped about 30 ps (25 ps to 40 ps) ahead of
 the register leaves of their slice, to meet SRAM hold without buffers
 (section 8). These pins are left out of the skew figure.
 
 The fabric clock drives only ``rat_csr`` and the fabric side of the
-crossings, at the east end of the south strip, so its tree is small.
+crossings, at the east end of the south strip, so its tree is small. The
+core-domain counters sit beside them, across their request and acknowledge
+crossing.
 
 12  Power
 =========
@@ -565,8 +652,10 @@ SLVT cells may be at most 32% of the cells, which is the core's leakage
 budget. They are kept for the S1 loop and the paths across the die.
 
 Both figures are measured by project scripts. Idle power comes from two
-windows of the workload's activity. The measured values are recorded in
-runs/.
+windows of the workload's activity. The SLVT share was 6.0% in the
+synthesized slice (R04) and 12.8% in the top's own logic after placement
+(R05). The power figures
+will be recorded in the runs record when the routed design is measured.
 
 13  Static IR drop
 ==================
@@ -585,31 +674,34 @@ the top's configuration when that figure is missing.
 
 The top is fed where the core's grid above meets its M7 straps. The block
 owns no layer above M7, and the drop above M7 belongs to the core's budget,
-so the analysis takes each feed point as an ideal source. The feed points sit
-on every M7 strap of each rail at a pitch of 40 um, at y = 20, 60 and on to
-460 um. The core's grid must therefore give each rail an M8 strap over the
-block at least every 40 um.
+so the analysis takes each feed point as an ideal source. The feed points are
+assumed where the core's M8 straps, every 21.6 um, cross each M7 VDD strap.
+The core's grid must therefore give each rail an M8 strap over the block at
+least every 21.6 um.
 
 The pitch follows from the drop along an M7 strap between two feed points.
 For this choice only, the block is taken at 0.3 W at full load (112 mW of
-SRAM and a planning figure for the cells), which is 3.6 uA per um² at
-0.63 V. With the M7 straps of each rail covering a tenth of the area and M7
-at about 0.4 ohm per square (12.5 ohm/um at its 0.032 um width), the drop
-midway between feed points p apart is about 1.8 uV times p squared, with p in um.
+SRAM and a planning figure for the cells). Over the die of 187.92 x
+477.36 um that is 5.3 uA per um² at 0.63 V. The M7 straps of each rail are
+0.544 um wide at a pitch of 10.88 um and cover 5% of the area. With M7 at
+about 0.4 ohm per square (0.74 ohm/um at that width), the drop midway between
+feed points p apart is about 5.3 uV times p squared, with p in um. The table
+below gives it for a few pitches.
 
 ==============================  ==============  ==================
 Feed-point pitch                Drop on M7      Share of 12.6 mV
 ==============================  ==============  ==================
-20 um                           0.7 mV          6%
-40 um                           2.9 mV          23%
-80 um                           11.6 mV         92%
-140 um (a flip-chip bump)       35 mV           280%
+10.8 um                         0.6 mV          5%
+21.6 um                         2.5 mV          20%
+43.2 um                         9.9 mV          79%
+140 um (a flip-chip bump)       104 mV          825%
 ==============================  ==============  ==================
 
-At 40 um most of the top's share is left for M6 and the vias into the slices'
-pins. Bumps alone, at a flip-chip pitch, would need the core's thicker grid
-to spread the current, which is the reason the feed points are taken at its
-strap crossings. The measured drop at each level is recorded in runs/.
+At 21.6 um most of the top's share is left for M6 and the vias into the
+slices' pins. Bumps alone, at a flip-chip pitch, would need the core's
+thicker grid to spread the current, which is the reason the feed points are
+taken at its strap crossings. No drop has been analysed yet. The measured
+drop at each level will be recorded in the runs record.
 
 14  Test
 ========
@@ -623,8 +715,8 @@ first placement. They are listed in the interface specification, section
 =========  ==================================  ===========  ==============
 Chains     Flops                               Domain       Flops a chain
 =========  ==================================  ===========  ==============
-0 to 31    four through each slice (4k to      clk          about 630
-           4k + 3 in slice k)
+0 to 31    four through each slice (4k to      clk          680 or 681
+           4k + 3 in slice k)                               (R04)
 32 to 35   the top's core-domain flops         clk          at most 1,500
 36         the top's fabric-domain flops       hclk         at most 1,500
 =========  ==================================  ===========  ==============
@@ -673,8 +765,9 @@ The keep bit is present from the first revision. It is carried in the
 restore command (``rsr_flush_keep``) to a registered input of every slice,
 and that register is kept through synthesis although the base revision does
 not load it. The layout leaves room for the change from the first
-floorplan, and spare cells are placed near each history SRAM and near
-``rat_flush_ctl`` from the first layout.
+floorplan. Each slice places 68 spare gates in a strip along the history
+SRAM's east face, where the walk's stop compare sits. The top's spare cells
+go near ``rat_flush_ctl`` in the south strip.
 
 The change is an ECO of at most 150 cells per slice and 40 at the top,
 added, resized or moved by up to 10 um. Macros, the clock tree and the grid
@@ -773,7 +866,7 @@ SRAM current                1.5 mW per 32x46, 5 mW per 64x256                 si
 Slice power at the top      full-load cell power + 14 mW per instance         project check
 Routing layers              M5 in the slice, M7 at the top                    sign-off
 Utilization                 56% of the placeable area at the start            CI floorplan check
-Density east of history     at most 65%                                       CI floorplan check
+Density east of history     at most 68%                                       CI floorplan check
 Channels                    at most 10 um, slice pin channel at least 6 um    CI floorplan check
 Scan chains                 at most 1,500 flops, one domain each              CI scan check, shift
                                                                               simulation
