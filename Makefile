@@ -191,11 +191,15 @@ early-top: $(TOP_DIR)/place.odb
 # TOP_STAGE names another stage (groute)
 TOP_STAGE := place
 
-.PHONY: timing-top
+.PHONY: timing-top check-top
 timing-top: $(TOP_DIR)/$(TOP_STAGE).odb
 	$(call logged,TOP_STAGE=$(TOP_STAGE) TOP_MODE=func $(PNR) flow/top/report.tcl,$(TOP_DIR)/timing.func.log)
 	$(call logged,TOP_STAGE=$(TOP_STAGE) TOP_MODE=shift $(PNR) flow/top/report.tcl,$(TOP_DIR)/timing.shift.log)
 	@grep -h "^timing" $(TOP_DIR)/timing.func.log $(TOP_DIR)/timing.shift.log
+
+check-top: $(TOP_DIR)/place.odb
+	$(call logged,$(PNR) flow/top/check.tcl,$(TOP_DIR)/check_floorplan.log)
+	@grep -h "^check" $(TOP_DIR)/check_floorplan.log
 
 # ----------------------------------------------------------------------------
 # Everything

@@ -41,6 +41,7 @@ step slice-timing make timing-slice
 step slice-views  make views-slice
 step slice-early  make early-slice
 step top-place    make place-top
+step top-check    make check-top
 
 step top-groute   make groute-top
 step top-timing   make timing-top
