@@ -53,7 +53,7 @@ def main(paths):
             mode = match["mode"]
             for kind in ("setup", "hold"):
                 slack = float(match[kind])
-                key = f"{level}:slack:{kind}/{mode}/slow"
+                key = f"{level}:slack:{kind}/{mode}/SS"
                 if slack >= 0:
                     state = "met"
                 elif listed(key, keys):

@@ -44,7 +44,7 @@ step top-place    make place-top
 step top-check    make check-top
 
 step top-groute   make groute-top
-step top-timing   make timing-top
+step top-timing   make timing-top TOP_STAGE=groute
 step top-early    make early-top
 
 # Slack that the pending list does not name
