@@ -80,6 +80,19 @@ module rat_counters (
     reg       walk_event;
     reg       stall_event;
 
+    // The groups of a restore are counted with the enable that counted its
+    // flush, since the walk runs two or more cycles after the acceptance and
+    // a COUNT_EN change in between must not split one flush's count.
+    reg walk_enable;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            walk_enable <= 1'b0;
+        end else if (event_flush) begin
+            walk_enable <= count_enable;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             group_event      <= 1'b0;
@@ -91,7 +104,7 @@ module rat_counters (
             group_event      <= event_group & count_enable;
             operations_event <= count_enable ? event_operations : 4'd0;
             flush_event      <= event_flush & count_enable;
-            walk_event       <= event_walk & count_enable;
+            walk_event       <= event_walk & walk_enable;
             stall_event      <= event_stall & count_enable;
         end
     end

@@ -130,9 +130,8 @@ module rat_merge (
     // ------------------------------------------------------------------------
 
     // The group that reaches this stage at the edge that accepts a flush is
-    // not presented. Every output comes straight from a flop, so the data
-    // are cleared here rather than behind the registers, and the clock runs
-    // one cycle past each group to load the zeros.
+    // not presented. The data are cleared here, and the clock runs one cycle
+    // past each group to load the zeros.
     wire present = dep_valid & ~flush_accept;
 
     reg                  valid_q;

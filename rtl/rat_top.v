@@ -145,6 +145,7 @@ module rat_top (
     wire [7:0]                grp_ckpt_slot;
     wire [2*CKPT_W-1:0]       grp_ckpt_id;
 
+    wire                      decode_ready;
     wire                      restore_active;
     wire [RING_W-1:0]         ring_head;
     wire [RING_W-1:0]         ring_tail;
@@ -168,7 +169,7 @@ module rat_top (
         .rst_n            (core_rst_n_q),
         .scan_en          (scan_en),
         .dec_valid        (dec_valid),
-        .dec_ready        (dec_ready),
+        .dec_ready        (decode_ready),
         .dec_op_valid     (dec_op_valid),
         .dec_src_num      (dec_src_num),
         .dec_src_valid    (dec_src_valid),
@@ -215,6 +216,7 @@ module rat_top (
     wire [RING_W-1:0]          commit_tail;
     wire [SEQ_W-1:0]           commit_youngest;
     wire [3:0]                 youngest_limit;
+    wire                       flush_ready;
     wire                       flush_accept;
     wire                       flush_kill;
 
@@ -267,7 +269,7 @@ module rat_top (
         .rst_n           (core_rst_n_q),
         .scan_en         (scan_en),
         .rob_flush_valid (rob_flush_valid),
-        .rob_flush_ready (rob_flush_ready),
+        .rob_flush_ready (flush_ready),
         .rob_flush_group (rob_flush_group),
         .rob_flush_slot  (rob_flush_slot),
         .rob_flush_keep  (rob_flush_keep),
@@ -677,6 +679,14 @@ module rat_top (
         .dep_select    (dep_select)
     );
 
+    wire                      dispatch_valid;
+    wire [GROUP_W-1:0]        dispatch_group;
+    wire [SLOTS-1:0]          dispatch_op_valid;
+    wire [SOURCES*PTAG_W-1:0] dispatch_src_tag;
+    wire [SLOTS-1:0]          dispatch_dst_valid;
+    wire [SLOTS*PTAG_W-1:0]   dispatch_dst_tag;
+    wire [SLOTS*PTAG_W-1:0]   dispatch_prior_tag;
+
     rat_merge u_merge (
         .clk              (clk),
         .rst_n            (core_rst_n_q),
@@ -692,17 +702,53 @@ module rat_top (
         .dep_select       (dep_select),
         .flush_accept     (flush_accept),
         .dsp_credit       (dsp_credit),
-        .dsp_valid        (dsp_valid),
-        .dsp_group        (dsp_group),
-        .dsp_op_valid     (dsp_op_valid),
-        .dsp_src_tag      (dsp_src_tag),
-        .dsp_dst_valid    (dsp_dst_valid),
-        .dsp_dst_tag      (dsp_dst_tag),
-        .dsp_prior_tag    (dsp_prior_tag),
+        .dsp_valid        (dispatch_valid),
+        .dsp_group        (dispatch_group),
+        .dsp_op_valid     (dispatch_op_valid),
+        .dsp_src_tag      (dispatch_src_tag),
+        .dsp_dst_valid    (dispatch_dst_valid),
+        .dsp_dst_tag      (dispatch_dst_tag),
+        .dsp_prior_tag    (dispatch_prior_tag),
         .credit_return    (credit_return),
         .event_group      (event_group),
         .event_operations (event_operations)
     );
+
+    // ------------------------------------------------------------------------
+    // Handshake outputs in reset
+    // ------------------------------------------------------------------------
+
+    // The core logic resets two edges after rst_n falls, so the ready and
+    // valid flops are gated with a synchronizer output, which rst_n clears
+    // at once. Each end of the die has its own synchronizer beside its gates,
+    // so that no release path crosses the die. Both release before the
+    // logic leaves reset. The dispatch data follow the valid port.
+    wire north_reset_n_sync;
+    wire south_reset_n_sync;
+
+    rat_reset_sync u_north_reset_sync (
+        .clk           (clk),
+        .reset_n_async (rst_n),
+        .reset_n_sync  (north_reset_n_sync)
+    );
+
+    rat_reset_sync u_south_reset_sync (
+        .clk           (clk),
+        .reset_n_async (rst_n),
+        .reset_n_sync  (south_reset_n_sync)
+    );
+
+    wire dispatch_present = dispatch_valid & south_reset_n_sync;
+
+    assign dec_ready       = decode_ready & north_reset_n_sync;
+    assign rob_flush_ready = flush_ready & south_reset_n_sync;
+    assign dsp_valid       = dispatch_present;
+    assign dsp_group       = dispatch_group & {GROUP_W{dispatch_present}};
+    assign dsp_op_valid    = dispatch_op_valid & {SLOTS{dispatch_present}};
+    assign dsp_src_tag     = dispatch_src_tag & {(SOURCES*PTAG_W){dispatch_present}};
+    assign dsp_dst_valid   = dispatch_dst_valid & {SLOTS{dispatch_present}};
+    assign dsp_dst_tag     = dispatch_dst_tag & {(SLOTS*PTAG_W){dispatch_present}};
+    assign dsp_prior_tag   = dispatch_prior_tag & {(SLOTS*PTAG_W){dispatch_present}};
 
     // ------------------------------------------------------------------------
     // Registers and counters
