@@ -286,7 +286,7 @@ package rat_model_pkg;
             // launched groups reach S1 before the restore reads
             youngest = first;
             for (int k = first; k < live.size(); k++) begin
-                if (live[k].accept_edge > at_edge - 2) break;
+                if (live[k].accept_edge > at_edge - 1) break;
                 youngest = k;
                 if (!live[k].renamed) begin
                     string why = rename(live[k]);

@@ -164,7 +164,6 @@ module rat_tb;
     int      flush_current_pct;
     int      bad_retire_pct;
     bit      junk_in_reset;
-    bit      ahb_junk_in_reset;
     bit      ahb_junk_idle;
 
     // figures
@@ -1220,12 +1219,12 @@ module rat_tb;
         ahb_other_wait = 1'b0;
         ahb_wdata      = (ahb_data != null && ahb_data.write) ? ahb_data.wdata : (ahb_junk_idle ? rnd32() : 32'd0);
         if (!hresetn || h_release_edge < 0) begin
-            ahb_sel   = ahb_junk_in_reset ? junk[0] : 1'b0;
-            ahb_trans = ahb_junk_in_reset ? 2'b10 : 2'b00;
-            ahb_addr  = ADDR_CONTROL;
-            ahb_write = 1'b1;
-            ahb_size  = 3'd2;
-            ahb_wdata = 32'd0;
+            ahb_sel   = junk[0];
+            ahb_trans = 2'b00;
+            ahb_addr  = junk[15:8];
+            ahb_write = junk[1];
+            ahb_size  = junk[4:2];
+            ahb_wdata = rnd32();
             return;
         end
         if (ahb_address == null && ahb_queue.size() > 0) begin
@@ -1585,7 +1584,6 @@ module rat_tb;
         flush_current_pct = 0;
         bad_retire_pct    = 0;
         junk_in_reset     = 0;
-        ahb_junk_in_reset = 0;
         ahb_junk_idle     = 0;
     endtask
 
@@ -2003,7 +2001,6 @@ module rat_tb;
         // AHB-Lite managers drive IDLE while hresetn is low, so only the
         // core-side inputs carry junk during resets
         junk_in_reset     = 1;
-        ahb_junk_in_reset = 0;
         random_knobs();
         bad_retire_pct = 0;
         step(300);
@@ -2117,7 +2114,6 @@ module rat_tb;
             end
         join
         junk_in_reset     = 0;
-        ahb_junk_in_reset = 0;
         step(200);
     endtask
 
