@@ -55,7 +55,7 @@ module rat_ckpt_capture (
     integer e;
     integer t;
 
-    function [COUNT_W-1:0] ring_advance;
+    function automatic [COUNT_W-1:0] ring_advance;
         input [COUNT_W-1:0] pointer;
         input [3:0]         step;
         reg   [COUNT_W-1:0] sum;

@@ -232,7 +232,7 @@ module rat_flush_ctl (
     // Checkpoint choice and first step
     // ------------------------------------------------------------------------
 
-    function [CKPT_W-1:0] encode;
+    function automatic [CKPT_W-1:0] encode;
         input [ENTRIES-1:0] onehot;
         integer k;
         begin
@@ -245,7 +245,7 @@ module rat_flush_ctl (
         end
     endfunction
 
-    function [ENTRY_W-1:0] pick;
+    function automatic [ENTRY_W-1:0] pick;
         input [ENTRIES-1:0]         onehot;
         input [ENTRIES*ENTRY_W-1:0] values;
         integer k;

@@ -62,7 +62,7 @@ module rat_free_list (
     // ------------------------------------------------------------------------
 
     // Pointers are a ring position with a wrap bit on top
-    function [COUNT_W-1:0] ring_advance;
+    function automatic [COUNT_W-1:0] ring_advance;
         input [COUNT_W-1:0] pointer;
         input [3:0]         step;
         reg   [COUNT_W-1:0] sum;
@@ -78,7 +78,7 @@ module rat_free_list (
         end
     endfunction
 
-    function [COUNT_W-1:0] ring_retreat;
+    function automatic [COUNT_W-1:0] ring_retreat;
         input [COUNT_W-1:0] pointer;
         input [3:0]         step;
         reg   [COUNT_W-1:0] difference;

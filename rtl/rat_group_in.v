@@ -162,7 +162,7 @@ module rat_group_in (
     // Checkpoint slots
     // ------------------------------------------------------------------------
 
-    function [SLOTS-1:0] lowest;
+    function automatic [SLOTS-1:0] lowest;
         input [SLOTS-1:0] bits;
         integer k;
         reg     seen;
@@ -176,7 +176,7 @@ module rat_group_in (
         end
     endfunction
 
-    function [3:0] slot_of;
+    function automatic [3:0] slot_of;
         input [SLOTS-1:0] onehot;
         integer k;
         begin
@@ -302,7 +302,7 @@ module rat_group_in (
 
     wire [5:0] history = {launched_q, d1_valid_q, d0_valid_q};
 
-    function [2:0] ones;
+    function automatic [2:0] ones;
         input [5:0] bits;
         integer k;
         begin

@@ -79,7 +79,7 @@ module rat_merge (
     wire [SLOTS*TAG_W-1:0]    prior_local_tag;
     wire [SOURCES*PTAG_W-1:0] src_tag;
 
-    function [PTAG_W-1:0] pick;
+    function automatic [PTAG_W-1:0] pick;
         input [SLOTS-1:0]        select;
         input [SLOTS*PTAG_W-1:0] tags;
         integer k;
@@ -155,7 +155,7 @@ module rat_merge (
     end
 
     // Operation count for the counters
-    function [3:0] ones;
+    function automatic [3:0] ones;
         input [SLOTS-1:0] bits;
         integer k;
         begin

@@ -46,7 +46,10 @@ foreach {layers adjustment} $grt_adjustments {
 # so the report of an earlier run is replaced by an empty one first. The
 # guides are written in any case.
 close [open $reports/groute_congestion.rpt w]
+# Extra rip-up rounds, because the last overflow sits on a single edge at
+# the foot of the spine where the column buses enter the south strip
 global_route \
+    -congestion_iterations  100 \
     -congestion_report_file $reports/groute_congestion.rpt \
     -guide_file             $build_dir/groute.guide \
     -verbose

@@ -67,8 +67,8 @@ set slice_halo       {1.0 1.0}
 # in the south with flush control, which reads its whole table, and the
 # counters sit with the AHB-Lite slave at the east end, across their
 # request and acknowledge crossing.
-set north_modules    {u_group_in}
-set south_modules    {u_ckpt_alloc u_flush_ctl u_dependency u_merge u_release u_core_reset_sync}
+set north_modules    {u_group_in u_north_reset_sync}
+set south_modules    {u_ckpt_alloc u_flush_ctl u_dependency u_merge u_release u_core_reset_sync u_south_reset_sync}
 set east_modules     {u_csr u_counters u_fabric_reset_sync}
 set strip_fill       0.5
 
