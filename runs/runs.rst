@@ -23,9 +23,11 @@ router's. Area is the synthesized standard-cell area.
    R04    rat_slice  placement  -20.1        -183.8      -7.7       not run     n/a    2,948
    R05    rat_top    placement  +61.4        0           +18.9      n/a         n/a    n/a
    R05    rat_top    groute     -5.0         -16.6       n/a        0           n/a    n/a
+   R07    rat_top    placement  +50.9        0           +14.5      n/a         n/a    n/a
+   R07    rat_top    groute     -7.5         -10.2       n/a        0           n/a    n/a
    =====  =========  =========  ===========  ==========  =========  ==========  =====  ===========
 
-The records are ``r01_first_synthesis.rst`` to ``r05_top_placement_144.rst``.
+The records are ``r01_first_synthesis.rst`` to ``r07_bench_fixes.rst``.
 Synthesis slack is the tool's figure with ideal clocks and wires by fan-out.
 R03's overflow is that of a trial global route, before the broadcast was
 moved over the slice columns.
