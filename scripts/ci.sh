@@ -28,10 +28,10 @@ step() {
     fi
 }
 
-# Sign-off checks on the sources
+# Sign-off checks on the sources, with mutants now that the bench passes
 for level in rat_slice rat_top; do
-    step "$level-function" signoff run signoff/$level.toml \
-        --only lock,design,bench --out build/signoff/$level.function
+    step "$level-function" signoff run signoff/$level.toml -j 8 \
+        --only lock,design,bench,mutants --out build/signoff/$level.function
 done
 
 # Flow at full size, as far as it goes
