@@ -33,7 +33,7 @@ yet.
      - The walked slots form a window, bounded above by the checkpoint's
        slot in its own group and below by the stop compare in the flushing
        group.
-     - +test=review_walk (planned)
+     - +test=review_walk, which passes on the RTL (runs record R07)
    * - 2
      - A group in D1 when the flush arrives has taken a group number and a
        checkpoint and is then dropped. The choice can pick its unwritten
@@ -41,7 +41,7 @@ yet.
      - serious
      - D1's allocations are rolled back before the choice, and only launched
        groups are considered.
-     - +test=review_flush (planned)
+     - +test=review_flush, which passes on the RTL (runs record R07)
    * - 3
      - A third branch in a group, or a branch that meets an empty ring, gets
        no checkpoint, so its flush walks instead of restoring in one read.
@@ -49,7 +49,7 @@ yet.
      - Decode sends at most two branches a group and is held off while fewer
        than two checkpoints are free. A group with more sets BRANCH_ERR and
        still restores correctly by walking.
-     - +test=review_ckpt (planned)
+     - +test=review_ckpt, which passes on the RTL (runs record R07)
    * - 4
      - Slot 1 writes r3 (p40 to p50) and slot 6 writes r3 (p50 to p51). A
        flush at slot 4 walks slots 4 to 9 and finds no flagged write of r3,
@@ -57,7 +57,7 @@ yet.
      - serious
      - First writes are found inside the window at walk time, and the
        history row holds no flag.
-     - +test=review_walk (planned)
+     - +test=review_walk, which passes on the RTL (runs record R07)
    * - 5
      - ``dec_ready`` is registered, so decode transfers still complete one
        and two edges after a flush is accepted, and those wrong-path groups
@@ -66,14 +66,15 @@ yet.
      - The flush clears D0 and D1 when it reaches the north and holds
        ``dec_ready`` low until the restore ends. Such transfers are
        discarded (interface specification, section 5.1).
-     - +test=review_flush (planned)
+     - +test=review_flush, which passes on the RTL (runs record R07)
    * - 6
      - Clock-gate enables reset to 0, so a synchronous reset never reaches
        the map and free list behind a closed gate.
      - serious
      - Every clock-gate enable includes the reset of its domain.
-     - +test=review_reset on RTL and netlists from random start states, and
-       the four-state reset simulation (planned)
+     - +test=review_reset, which passes on the RTL (runs record R07). The
+       runs on netlists from random start states and the four-state reset
+       simulation are planned.
    * - 7
      - A counter read during a core reset crosses into the held clk domain,
        gets no acknowledge and hangs the AHB bus.
@@ -81,7 +82,7 @@ yet.
      - The core reset state is synchronized into hclk. While it is set, an
        access to a core-domain register ends with ERROR and a pending
        request is abandoned.
-     - +test=review_reset (planned)
+     - +test=review_reset, which passes on the RTL (runs record R07)
    * - 8
      - Credits, group numbers and free tags were checked in D1, so an
        accepted group could wait without bound and break the five-cycle
@@ -89,14 +90,14 @@ yet.
      - serious
      - Every stall is decided in the registered ``dec_ready``, counting what
        the groups already accepted may still take.
-     - +test=review_stall (planned)
+     - +test=review_stall, which passes on the RTL (runs record R07)
    * - 9
      - The kit's model of the 32x46 SRAM ORs each write into a word that
        starts unknown, so restored tags come back unknown or mixed.
      - serious
      - The project writes a plain model of each macro.
      - +test=review_ckpt, with every checkpoint number reused at least
-       twice (planned)
+       twice, which passes on the RTL (runs record R07)
    * - 10
      - A 16 um spine has about 1,030 vertical tracks on M3, M5 and M7 for
        about 1,220 wires.
@@ -189,7 +190,7 @@ below, lettered to keep them apart from the first review.
      - serious
      - The flushing group stays allocated even at slot 0, and the ROB
        retires it in order (interface specification, section 3.3).
-     - +test=review_walk (planned)
+     - +test=review_walk, which passes on the RTL (runs record R07)
    * - C
      - The keep bit had no path into the slices, where the late change needs
        it.
@@ -204,9 +205,12 @@ below, lettered to keep them apart from the first review.
      - The top's IR-drop analysis had no current for the slices, whose
        SRAMs alone draw 8 x 14 = 112 mW.
      - serious
-     - The top's sign-off configuration gives each ``rat_slice`` instance a
-       macro power of the slice's full-load standard-cell power plus 14 mW,
-       and a project check fails when it is missing.
+     - The top's analysis must carry each slice's own power, its full-load
+       standard-cell power plus 14 mW of SRAM current. The sign-off command
+       takes a hardened block's power from the block's own sign-off run by
+       default, and that run includes the slice's SRAM currents. An explicit
+       entry and a project check that fails when it is missing are not
+       built yet.
      - sign-off ir at the top (planned)
    * - E
      - The first AHB write after a fabric reset completes its address phase
@@ -216,4 +220,4 @@ below, lettered to keep them apart from the first review.
      - The address-phase capture is not held by the synchronized reset, and
        the slave holds ``ahb_readyout`` low for a captured transfer until it
        leaves reset, then serves it (interface specification, section 2.2).
-     - +test=review_reset (planned)
+     - +test=review_reset, which passes on the RTL (runs record R07)
