@@ -9,22 +9,29 @@ R06  Project checks seen to fail
 Each check that the project writes was run once on a bad input and seen to
 fail, and then on the real layout and seen to pass.
 
-.. table:: Checks on bad inputs
+.. list-table:: Checks on bad inputs
+   :header-rows: 1
+   :widths: 22 38 40
 
-   ======================  =====================================  ==========================================
-   Check                   Bad input                              Result
-   ======================  =====================================  ==========================================
-   Slice floorplan check   copy of the placed slice's DEF with    ``check macros FAIL ... the history SRAM
-   (``make check-slice``)  the history SRAM turned from FN to N   is R0``, exit 1
-   Top floorplan check     copy of the placed top's DEF with      ``check slices FAIL ... u_slice4 is R0``,
-   (``make check-top``)    ``u_slice4`` turned from FN to N       ``check: 1 failed``, exit 1
-   Slack gate              a timing summary of -12.5 ps setup     ``slack bad func setup: -12.5 ps NOT
-   (``check_slack.py``)    and -9.6 ps hold with no pending row   LISTED``, exit 1
-   Top report stage        a database and SDC broken one way at   the stage stops on an unmatched query, an
-   (``make timing-top``)   a time                                 unconstrained endpoint, an illegal
-                                                                  placement, a supply pin on no net and a
-                                                                  grid that ``check_power_grid`` rejects
-   ======================  =====================================  ==========================================
+   * - Check
+     - Bad input
+     - Result
+   * - Slice floorplan check (``make check-slice``)
+     - copy of the placed slice's DEF with the history SRAM turned from FN
+       to N
+     - ``check macros FAIL ... the history SRAM is R0``, exit 1
+   * - Top floorplan check (``make check-top``)
+     - copy of the placed top's DEF with ``u_slice4`` turned from FN to N
+     - ``check slices FAIL ... u_slice4 is R0``, ``check: 1 failed``, exit 1
+   * - Slack gate (``scripts/check_slack.py``)
+     - a timing summary of -12.5 ps setup and -9.6 ps hold with no pending
+       row
+     - ``slack bad func setup: -12.5 ps NOT LISTED``, exit 1
+   * - Top report stage (``make timing-top``)
+     - a database and an SDC broken one way at a time
+     - the stage stops on an unmatched query, an unconstrained endpoint, an
+       illegal placement, a supply pin on no net and a grid that
+       ``check_power_grid`` rejects
 
 The bad inputs were made with ``CHECK_LAYOUT`` pointing at an edited copy of
 the placed DEF, for example::
