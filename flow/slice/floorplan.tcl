@@ -82,7 +82,7 @@ set row_height  [microns [$site getHeight]]
 # Macros sit on the M4 track period (0.048 um) in y, so that their M4 pins
 # meet the tracks.
 set pin_step    0.048
-set ckpt_pitch  [snap_up $ckpt_height $pin_step]
+set ckpt_pitch  [snap_up [expr {$ckpt_height + $ckpt_gap}] $pin_step]
 lassign $sram_halo halo_pins halo_south halo_far halo_north
 
 # Positions are in the die's frame.

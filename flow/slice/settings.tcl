@@ -49,6 +49,7 @@ proc cell_libs {corner} {
     return $libs
 }
 set slow_libs [cell_libs SS]
+set fast_libs [cell_libs FF]
 
 # Repair uses the cells that synthesis may use, and no new kind of flop.
 set dont_use {
@@ -77,11 +78,31 @@ set step_x          0.432
 # need room for their vias, and the east edge for the pins.
 set core_margin     {1.08 1.08 0 0.864}
 
-# Keep-out around each SRAM: pin side, south, far side, north
-set sram_halo       {2.16 1.08 1.08 1.08}
+# Keep-out around each SRAM: pin side, south, far side, north. The pin side
+# takes 3.24 um, because the history SRAM has a pin on every M4 track of
+# its east edge, and 2.16 um left too little room for their vias to M5,
+# which overflowed the global route at its south corner.
+set sram_halo       {3.24 1.08 1.08 1.08}
 
 # Channel between the checkpoint column and the history SRAM
 set ckpt_channel    6.48
+
+# Gap between the checkpoint SRAMs of a bank. Their M4 shapes reach their
+# top and bottom edges, and the 32 nm that a pitch on the pin grid left
+# broke M4 spacing.
+set ckpt_gap        0.096
+
+# Highest cell density (percent) in the bands south and north of the
+# history SRAM, which carry the checkpoint buses, and how far the bands
+# reach east of its pins, where its read data fans out
+set sram_band_density 50
+set sram_band_reach   8.64
+
+# Corners south and north of the history SRAM's pin side, which global
+# placement leaves empty (width, height), because its read data turns
+# there. With cells in them the global route overflowed by a track on a
+# few edges at the south corner.
+set sram_corner       {6.48 4.32}
 
 # Checkpoint banks by instance name: bank and word slice
 set ckpt_bank_regexp {bank(\d+)_ram(\d+)}
@@ -155,4 +176,49 @@ set spare_strip     4.32
 
 # The SRAM clock pins come off the register tree and are tapped this much
 # ahead of the register leaves, which meets their 50 ps hold without buffers.
-set sram_clock_lead 30
+set sram_clock_lead   30
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_tries  8
+
+set clock_port        clk
+set clock_rc_layer    M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Skew that the tree may spend, against the 30 ps that the port registers
+# may lie from the mean arrival
+set clock_max_skew    25
+
+# Hold slack (ps) that repair aims for at the fast corner. Flat timing of
+# the assembled top reads hold inside a block a few picoseconds worse than
+# the block alone.
+set hold_margin       5
+
+# Hold repair may use the delay cells that the fractional-size rule bars
+# elsewhere. The inputs alone need about 35 ps each at the fast corner,
+# which took some 1,900 buffers of BUFx2 and BUFx4 and crowded the rows
+# around the history SRAM until the global route overflowed.
+set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+                       HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Reserve on M2 to M5 for pin access and vias, far under the kit's, because
+# the router reaches pins without a separate access step. At 0.10 the global
+# route still overflowed by one track on four edges at the history SRAM's
+# south-east corner.
+set grt_adjustments {M2-M5 0.05}
+
+# Fill after routing: decap where it fits, plain fillers in the rest, in
+# each threshold flavour, because a gap takes the implant of its row
+set filler_cells    {}
+foreach flavor {R L SL} {
+    foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 FILLER FILLERxp5} {
+        lappend filler_cells ${kind}_ASAP7_75t_$flavor
+    }
+}
+
+# Rounds of timing repair on the extracted routed layout
+set eco_rounds      3

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Slice abstract or timing view of the placed layout
+# views.tcl  Slice abstract or timing view of one stage
 # ============================================================================
 
 # One view a session: VIEW is lef, slow, typical or fast. With several
@@ -37,9 +37,17 @@ if {$view eq "lef"} {
     # The views take no driving cell, whose delay the model would count into
     # every arc.
     set timing_views 1
-    read_sdc $sdc_func
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
+    if {$stage eq "place"} {
+        read_sdc $sdc_func
+        source $platform_dir/setRC.tcl
+        estimate_parasitics -placement
+    } else {
+        set ::clock_tree_built 1
+        read_sdc $sdc_func
+        set_propagated_clock [all_clocks]
+        source $platform_dir/setRC.tcl
+        extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    }
 
     write_timing_model -library_name ${design}_$view -cell_name $design \
         $build_dir/${design}_$view.lib

@@ -19,6 +19,8 @@ set build_dir        [setting TOP_BUILD_DIR  build/rat_top]
 set top_netlist      [setting TOP_NETLIST    build/synth/rat_top/netlist.v]
 set slice_lef        [setting SLICE_LEF      build/rat_slice/rat_slice.lef]
 set slice_lib_slow   [setting SLICE_LIB_SLOW build/rat_slice/rat_slice_slow.lib]
+set slice_lib_fast   [setting SLICE_LIB_FAST build/rat_slice/rat_slice_fast.lib]
+set slice_gds        [setting SLICE_GDS      build/rat_slice/rat_slice.gds]
 set sdc_func         [setting TOP_SDC        constraints/rat_top.func.sdc]
 set threads          [setting PNR_THREADS    4]
 
@@ -30,10 +32,12 @@ set lib_dir          $platform_dir/lib/NLDM
 set flavours         {R L SL}
 set cell_lefs        {}
 set slow_libs        {}
+set fast_libs        {}
 foreach flavour $flavours {
     set vt [dict get {R RVT L LVT SL SLVT} $flavour]
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]
+    lappend fast_libs {*}[glob $lib_dir/asap7sc7p5t_*_${vt}_FF_nldm_*.lib*]
 }
 
 # Repair sizes and buffers logic, and makes no new kind of flop or gate
@@ -164,3 +168,29 @@ set fabric_chains    {36}
 # repeaters and at the drops into the spine, and their power straps are
 # already taken out of the capacity, so a smaller reserve is held there.
 set grt_adjustments  {M2-M5 0.25 M6-M7 0.10}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The slices' models give the tree their clock-pin-to-register latency,
+# which it balances against the top's own registers.
+set clock_rc_layer    M7
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew    25
+
+# Hold slack (ps) that repair aims for at the fast corner
+set hold_margin       5
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+set filler_cells      {}
+foreach flavor {R L SL} {
+    foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 FILLER FILLERxp5} {
+        lappend filler_cells ${kind}_ASAP7_75t_$flavor
+    }
+}
+set eco_rounds        3

@@ -1,0 +1,82 @@
+# ============================================================================
+# final.tcl  Slice timing repair on the routed layout, fill and results
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source flow/common/route.tcl
+set_thread_count $threads
+
+set reports $build_dir/reports
+file mkdir $reports
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $sram_lefs] {
+    read_lef $lef
+}
+define_corners slow fast
+foreach lib [concat $slow_libs $sram_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $sram_libs] {
+    read_liberty -corner fast $lib
+}
+read_db $build_dir/route.odb
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable]
+set_false_path -from [get_ports $scan_enable]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+
+set rules $platform_dir/rcx_patterns.rules
+lassign [split $signal_layers -] bottom_layer top_layer
+set_extraction_rules_file $rules
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage_timing routed
+
+repair_routed_timing \
+    -rounds       $eco_rounds \
+    -setup_margin 0 \
+    -hold_margin  $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+report_stage_timing repaired
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# The router runs again after fill, which can crowd wires at the cells'
+# edges, and so that the database keeps the router's patches, which
+# extraction drops. Database, DEF and netlist are written before the last
+# extraction.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -output_drc           $reports/final_drc.rpt \
+    -verbose 1
+check_route_clean $reports/final_drc.rpt
+
+write_db  $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [get_lib_cells {FILLER* DECAP* TAPCELL*}] $build_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage_timing final
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+    > $reports/final.electrical.txt
