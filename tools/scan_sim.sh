@@ -1,0 +1,125 @@
+#!/usr/bin/env bash
+# ============================================================================
+# scan_sim.sh  Scan shift simulation of a level's netlist
+# ============================================================================
+#
+# Usage: tools/scan_sim.sh slice NETLIST
+#        tools/scan_sim.sh top NETLIST SLICE_NETLIST [CHAIN_RECORD]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+fail() {
+    echo "scan_sim: FAIL: $*"
+    exit 1
+}
+
+level=${1:-}
+netlist=${2:-}
+slice_netlist=${3:-}
+record=${4:-}
+case $level in
+    slice) top=rat_slice; define="" ;;
+    top)   top=rat_top;   define="-DSCAN_TOP" ;;
+    *)     fail "level must be slice or top, not '${level}'" ;;
+esac
+[ -f "$netlist" ] || fail "no netlist '$netlist'"
+if [ "$level" = top ]; then
+    [ -f "$slice_netlist" ] || fail "no slice netlist '$slice_netlist'"
+fi
+command -v poppy > /dev/null || fail "poppy is not on PATH"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+
+work=build/dft/$level
+mkdir -p "$work"
+stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
+kit_models=()
+for group in AO INVBUF OA SEQ SIMPLE; do
+    model=$(ls "$stdcell"/asap7sc7p5t_${group}_RVT_*.v 2> /dev/null | head -1)
+    [ -n "$model" ] || fail "no $group cell model in $stdcell"
+    kit_models+=("$model")
+done
+
+# ----------------------------------------------------------------------------
+# Cell models and chain table
+# ----------------------------------------------------------------------------
+
+python3 tb/scan/cell_flavors.py --out "$work/asap7_flavors.v" "${kit_models[@]}" \
+    || fail "cell models"
+
+blocks=()
+[ "$level" = top ] && blocks=(--block "rat_slice=$slice_netlist")
+python3 tb/scan/scan_chains.py "$netlist" --top $top "${blocks[@]}" \
+    --out "$work/chains.txt" --members "$work/members.tsv" \
+    || fail "chain trace of $netlist"
+
+# Chains 0 to 31 are the slices' own, 4k to 4k + 3 through slice k, with no
+# flop of the top on the way.
+if [ "$level" = top ]; then
+    awk -F'\t' '!/^#/ && $1 < 32 { count[$1]++; expected = sprintf("u_slice%d:%d", int($1 / 4), $1 % 4)
+                                   if ($3 != expected) bad++ }
+                 END { for (chain = 0; chain < 32; chain++) if (count[chain] != 1) bad++; exit bad > 0 }' \
+        "$work/members.tsv" || fail "chains 0 to 31 do not pass straight through the slices"
+    echo "scan_sim: chains 0 to 31 pass straight through u_slice0 to u_slice7"
+fi
+
+# The flow's own record of the top's chains, where given, must list the
+# same flops a chain as the netlist holds.
+if [ -n "$record" ]; then
+    [ -f "$record" ] || fail "no chain record '$record'"
+    python3 - "$record" "$work/members.tsv" << 'EOF' || fail "chain record $record differs from the netlist"
+import sys
+def lengths(path):
+    counts = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 3:
+            sys.exit(f"unreadable line in {path}: {line!r}")
+        counts[int(fields[0])] = counts.get(int(fields[0]), 0) + 1
+    return counts
+record, traced = lengths(sys.argv[1]), lengths(sys.argv[2])
+if not record:
+    sys.exit(f"{sys.argv[1]} lists no chain")
+bad = [chain for chain in record if record[chain] != traced.get(chain)]
+for chain in sorted(record):
+    print(f"scan_sim: record chain {chain}: {record[chain]} flops, netlist {traced.get(chain)}")
+sys.exit(1 if bad else 0)
+EOF
+fi
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# The cell models time every path at zero, so a flop behind a clock gate
+# could take the value that a flop on the ungated clock launched in the same
+# step. The SDF gives the flops alone a clock-to-output delay, which keeps
+# every clock edge ahead of the data; timing checks stay off.
+{
+    printf '%s\n' "${kit_models[@]}"
+    echo "$work/asap7_flavors.v"
+    # The project's clock gate model follows the kit's, whose ICGx1 it
+    # replaces.
+    echo model/cells/ICGx1_ASAP7_75t_R.v
+    echo model/sram/fakeram_32x46.v
+    echo model/sram/fakeram7_64x256.v
+    [ "$level" = top ] && echo "$slice_netlist"
+    echo "$netlist"
+    echo tb/scan/rat_scan_tb.sv
+} > "$work/files.f"
+
+log=$work/scan_sim.log
+poppy sim -f "$work/files.f" $define --top rat_scan_tb \
+    --threads 4 --build-threads 4 --seed 1 \
+    +notimingchecks -sdf tb/scan/rat_scan_tb.sdf \
+    +chains="$work/chains.txt" +seed=1 > "$log" 2>&1
+status=$?
+grep -E '^\[sdf\]|^scan' "$log"
+[ $status -eq 0 ] || fail "simulator exit $status, see $log"
+
+chains=$(wc -l < "$work/chains.txt")
+returned=$(grep -c '^scan chain [0-9]*: [0-9]* flops, pattern' "$log")
+grep -q "^scan: $chains chains passed" "$log" || fail "no pass line in $log"
+[ "$returned" -eq "$chains" ] || fail "$returned of $chains chains returned the pattern"
+echo "scan_sim: $level, $chains chains passed"
