@@ -1,16 +1,19 @@
 # ============================================================================
-# check_floorplan.tcl  Placed slice against its floorplan and scan targets
+# check_floorplan.tcl  Slice layout against its floorplan and scan targets
 # ============================================================================
 
-# Reads the layout named by CHECK_LAYOUT (.odb or .def, default the placed
-# slice) with the slice's settings, prints one line a check and exits 1 if
-# any fails.
+# Reads the layout named by CHECK_LAYOUT (.odb or .def of any stage, default
+# the placed slice) with the slice's settings, prints one line a check and
+# exits 1 if any fails. On a routed layout the same limits hold, and taps,
+# fill and decaps count as neither cells nor density.
 source flow/slice/settings.tcl
 source flow/common/rows.tcl
 
 set layout [setting CHECK_LAYOUT $build_dir/place.odb]
 
-# Limits of the check
+# Limits of the check. The specification gives the starting utilization
+# as 56% with no tolerance (sections 10.1 and 17), so the two points here
+# are the check's own.
 set util_tolerance   0.02
 set east_density_max 0.68
 set channel_least    6.0
@@ -35,6 +38,22 @@ set failed 0
 
 proc microns {value} {
     expr {$value / double($::dbu)}
+}
+
+proc physical_only {master} {
+    regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]
+}
+
+# Standard-cell area of the layout in square microns, without macros and
+# physical-only cells
+proc logic_area {} {
+    set area 0.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [physical_only $master]} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    expr {$area / $::dbu / $::dbu}
 }
 
 proc verdict {name ok text} {
@@ -66,7 +85,14 @@ foreach inst [$block getInsts] {
     }
 }
 set die [$block getDieArea]
-set core [$block getCoreArea]
+
+# The core is taken from the die and the settings' margins, because a DEF
+# holds no core area and the database then takes the rows' extent, which
+# starts east of the checkpoint column.
+lassign $core_margin margin_bottom margin_top margin_left margin_right
+set core_x0 [expr {[$die xMin] + [ord::microns_to_dbu $margin_left]}]
+set core_y0 [expr {[$die yMin] + [ord::microns_to_dbu $margin_bottom]}]
+set core_y1 [expr {[$die yMax] - [ord::microns_to_dbu $margin_top]}]
 
 set ok [expr {[llength $ckpt] == 6 && [llength $history] == 1}]
 set text "[llength $ckpt] checkpoint SRAMs, [llength $history] history SRAM"
@@ -74,7 +100,7 @@ if {$ok} {
     set history [lindex $history 0]
     set hist_box [$history getBBox]
     set hist_mid [expr {([$hist_box yMin] + [$hist_box yMax]) / 2.0}]
-    set core_mid [expr {([$core yMin] + [$core yMax]) / 2.0}]
+    set core_mid [expr {($core_y0 + $core_y1) / 2.0}]
     set channel  [microns [$hist_box xMin]]
     foreach entry $ckpt {
         lassign $entry bank inst
@@ -84,7 +110,7 @@ if {$ok} {
             set ok 0
             append text ", [$inst getName] is [$inst getOrient]"
         }
-        if {[$box xMin] != [$core xMin]} {
+        if {[$box xMin] != $core_x0} {
             set ok 0
             append text ", [$inst getName] is off the west edge"
         }
@@ -126,7 +152,7 @@ set channel_blocked 0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
-    if {[$box xMin] <= [$core xMin] && [$box xMax] >= [[[lindex $history 0] getBBox] xMin]} {
+    if {[$box xMin] <= $core_x0 && [$box xMax] >= [[[lindex $history 0] getBBox] xMin]} {
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         set channel_blocked 1
     }
@@ -161,24 +187,47 @@ verdict keepouts [expr {$intruders == 0 && $channel_blocked && $channel_rows == 
 # ----------------------------------------------------------------------------
 
 # The synthesized standard-cell area, from the netlist, over the rows less
-# the channel
+# the channel. Every statement of the netlist must be a declaration, an
+# assignment or an instance of a known master, so that a netlist that is
+# read only in part fails rather than shows a low figure.
 set synth_area 0.0
-set handle [open $netlist]
-while {[gets $handle line] >= 0} {
-    if {[regexp {^\s+(\w+)\s+\S+\s+\($} $line -> name]} {
-        set master [$db findMaster $name]
-        if {$master ne "NULL" && ![$master isBlock]} {
+set synth_cells 0
+set unread 0
+set first_unread ""
+if {[file readable $netlist]} {
+    set handle [open $netlist]
+    set text [read $handle]
+    close $handle
+    regsub -all {/\*.*?\*/} $text {} text
+    regsub -all {//[^\n]*} $text {} text
+    foreach statement [split $text ";"] {
+        set statement [string trim [regsub {^\s*endmodule\M} $statement {}]]
+        if {$statement eq "" || [regexp {^(module|input|output|inout|wire|assign)\M} $statement]} continue
+        set master NULL
+        if {[regexp {^(\S+)\s+\S+\s*\(} $statement -> name]} {
+            set master [$db findMaster $name]
+        }
+        if {$master eq "NULL"} {
+            incr unread
+            if {$first_unread eq ""} { set first_unread [string range $statement 0 40] }
+            continue
+        }
+        if {![$master isBlock]} {
             set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            incr synth_cells
         }
     }
+} else {
+    incr unread
+    set first_unread "no netlist $netlist"
 }
-close $handle
 set placeable [row_area]
 set synth_util [expr {$synth_area / $placeable}]
-verdict utilization [expr {abs($synth_util - $target_util) <= $util_tolerance}] \
-    [format "synthesized %.1f um2 over placeable %.1f um2 = %.1f%% (target %.0f%%), placed cells %.1f%%" \
+verdict utilization [expr {!$unread && $synth_cells > 0 && abs($synth_util - $target_util) <= $util_tolerance}] \
+    [format "synthesized %.1f um2 over placeable %.1f um2 = %.1f%% (target %.0f%%, tolerance %.0f points), layout cells %.1f um2 = %.1f%%%s" \
         $synth_area $placeable [expr {100 * $synth_util}] [expr {100 * $target_util}] \
-        [expr {100 * [cell_area] / $placeable}]]
+        [expr {100 * $util_tolerance}] [logic_area] [expr {100 * [logic_area] / $placeable}] \
+        [expr {$unread ? ", $unread netlist statements unread, first: $first_unread" : ""}]]
 
 # Cell density in the rows east of the history SRAM's pin halo
 set east_x [expr {[[[lindex $history 0] getBBox] xMax] + [ord::microns_to_dbu $halo_pins]}]
@@ -192,7 +241,7 @@ foreach row [$block getRows] {
 set east_cells 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[$master isBlock] || [physical_only $master] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     if {[$box xMin] >= $east_x} {
         set east_cells [expr {$east_cells + double([$master getWidth]) * [$master getHeight]}]
@@ -344,6 +393,7 @@ verdict scan $ok "$inputs chains of [join $lengths {, }] flops (limit $chain_lim
 # Verdict
 # ----------------------------------------------------------------------------
 
+puts "check: layout $layout"
 if {$failed} {
     puts "check: $failed failed"
     exit 1
