@@ -26,7 +26,11 @@ SLICE_SDCS := $(wildcard constraints/rat_slice.*.sdc)
 TOP_SDC    := constraints/rat_top.func.sdc
 TOP_SDCS   := $(wildcard constraints/rat_top.*.sdc)
 
-COMMON_TCL := $(wildcard flow/common/*.tcl)
+# Scripts that several stages source
+ROWS_TCL   := flow/common/rows.tcl
+SCAN_TCL   := flow/common/scan.tcl
+CLOCK_TCL  := flow/common/clock.tcl
+ROUTE_TCL  := flow/common/route.tcl
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -56,13 +60,15 @@ FORCE:
 
 SLICE_SYNTH := $(BUILD)/synth/rat_slice
 SLICE_DIR   := $(BUILD)/rat_slice
-SLICE_FLOW  := flow/slice/settings.tcl $(COMMON_TCL) $(SLICE_SDCS) tools/tools.mk
+SLICE_FLOW  := flow/slice/settings.tcl $(SLICE_SDCS) tools/tools.mk
 
 export SLICE_BUILD_DIR := $(SLICE_DIR)
 export SLICE_NETLIST   := $(SLICE_SYNTH)/netlist.v
 export SLICE_SDC
 export SLICE_LEF       := $(SLICE_DIR)/rat_slice.lef
 export SLICE_LIB_SLOW  := $(SLICE_DIR)/rat_slice_slow.lib
+export SLICE_LIB_FAST  := $(SLICE_DIR)/rat_slice_fast.lib
+export SLICE_GDS       := $(SLICE_DIR)/rat_slice.gds
 export PNR_THREADS     := $(THREADS)
 
 $(SLICE_SYNTH)/inputs.sha256: FORCE
@@ -74,38 +80,71 @@ $(SLICE_SYNTH)/netlist.v: $(SLICE_SYNTH)/inputs.sha256
 	@grep -h "^synthesis:" $(SLICE_SYNTH)/synth.log
 
 $(SLICE_DIR)/floorplan.sha256: FORCE
-	$(call stamp,$(SLICE_NETLIST) flow/slice/floorplan.tcl $(SLICE_FLOW))
+	$(call stamp,$(SLICE_NETLIST) flow/slice/floorplan.tcl $(ROWS_TCL) $(SCAN_TCL) $(SLICE_FLOW))
 
 $(SLICE_DIR)/pdn.sha256: FORCE
 	$(call stamp,$(SLICE_DIR)/floorplan.odb flow/slice/pdn.tcl $(SLICE_FLOW))
 
 $(SLICE_DIR)/place.sha256: FORCE
-	$(call stamp,$(SLICE_DIR)/pdn.odb flow/slice/place.tcl $(SLICE_FLOW))
+	$(call stamp,$(SLICE_DIR)/pdn.odb flow/slice/place.tcl $(ROWS_TCL) $(SCAN_TCL) $(SLICE_FLOW))
+
+$(SLICE_DIR)/cts.sha256: FORCE
+	$(call stamp,$(SLICE_DIR)/place.odb flow/slice/cts.tcl $(CLOCK_TCL) $(SLICE_FLOW))
+
+$(SLICE_DIR)/route.sha256: FORCE
+	$(call stamp,$(SLICE_DIR)/cts.odb flow/slice/route.tcl $(ROUTE_TCL) $(SLICE_FLOW))
+
+$(SLICE_DIR)/final.sha256: FORCE
+	$(call stamp,$(SLICE_DIR)/route.odb flow/slice/final.tcl $(ROUTE_TCL) $(SLICE_FLOW))
 
 $(SLICE_DIR)/views.sha256: FORCE
-	$(call stamp,$(SLICE_DIR)/place.odb flow/slice/views.tcl $(SLICE_FLOW))
+	$(call stamp,$(SLICE_DIR)/final.odb flow/slice/views.tcl $(SLICE_FLOW))
 
 $(SLICE_DIR)/floorplan.sha256: $(SLICE_NETLIST)
 $(SLICE_DIR)/pdn.sha256:       $(SLICE_DIR)/floorplan.odb
 $(SLICE_DIR)/place.sha256:     $(SLICE_DIR)/pdn.odb
-$(SLICE_DIR)/views.sha256:     $(SLICE_DIR)/place.odb
+$(SLICE_DIR)/cts.sha256:       $(SLICE_DIR)/place.odb
+$(SLICE_DIR)/route.sha256:     $(SLICE_DIR)/cts.odb
+$(SLICE_DIR)/final.sha256:     $(SLICE_DIR)/route.odb
+$(SLICE_DIR)/views.sha256:     $(SLICE_DIR)/final.odb
 
 $(SLICE_DIR)/%.odb: $(SLICE_DIR)/%.sha256
 	$(call logged,$(PNR) flow/slice/$*.tcl,$(SLICE_DIR)/$*.log)
 
 SLICE_VIEWS := $(SLICE_LEF) $(addprefix $(SLICE_DIR)/rat_slice_,slow.lib typical.lib fast.lib)
 
+# One view a session, from the final layout
 $(SLICE_VIEWS) &: $(SLICE_DIR)/views.sha256
-	$(call logged,VIEW=lef $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.lef.log)
-	$(call logged,VIEW=slow $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.slow.log)
-	$(call logged,VIEW=typical $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.typical.log)
-	$(call logged,VIEW=fast $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.fast.log)
+	$(call logged,STAGE=final VIEW=lef $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.lef.log)
+	$(call logged,STAGE=final VIEW=slow $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.slow.log)
+	$(call logged,STAGE=final VIEW=typical $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.typical.log)
+	$(call logged,STAGE=final VIEW=fast $(PNR) flow/slice/views.tcl,$(SLICE_DIR)/views.fast.log)
 
-.PHONY: synth-slice floorplan-slice pdn-slice place-slice views-slice
+# GDS from the final DEF and the kit's cell layouts; the SRAMs stay black
+# boxes
+ASAP7      := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= /opt/eda/bin/python3
+CELL_LEFS  := $(addprefix $(ASAP7)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
+CELL_GDS   := $(addprefix $(ASAP7)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+SRAM_LEFS  := $(ASAP7)/lef/fakeram_32x46.lef $(ASAP7)/lef/fakeram7_64x256.lef
+STREAM     := $(PYTHON_EXE) flow/common/stream.py --tech $(ASAP7)/KLayout/asap7.lyt \
+                  --allow-empty 'fakeram*'
+
+$(SLICE_DIR)/rat_slice.gds: $(SLICE_DIR)/final.odb flow/common/stream.py
+	$(call logged,$(STREAM) --def $(SLICE_DIR)/final.def \
+	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) \
+	    --gds $(CELL_GDS) --out $@,$(SLICE_DIR)/stream.log)
+
+.PHONY: synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice final-slice gds-slice \
+                 views-slice
 synth-slice:     $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_DIR)/floorplan.odb
 pdn-slice:       $(SLICE_DIR)/pdn.odb
 place-slice:     $(SLICE_DIR)/place.odb
+cts-slice:       $(SLICE_DIR)/cts.odb
+route-slice:     $(SLICE_DIR)/route.odb
+final-slice:     $(SLICE_DIR)/final.odb
+gds-slice:       $(SLICE_DIR)/rat_slice.gds
 views-slice:     $(SLICE_VIEWS)
 
 # Reports and checks of the placed slice
@@ -133,7 +172,7 @@ early-slice: $(SLICE_DIR)/place.odb
 
 TOP_SYNTH := $(BUILD)/synth/rat_top
 TOP_DIR   := $(BUILD)/rat_top
-TOP_FLOW  := flow/top/settings.tcl $(COMMON_TCL) $(TOP_SDCS) $(SLICE_VIEWS) tools/tools.mk
+TOP_FLOW  := flow/top/settings.tcl $(TOP_SDCS) $(SLICE_VIEWS) tools/tools.mk
 
 export TOP_BUILD_DIR := $(TOP_DIR)
 export TOP_NETLIST   := $(TOP_SYNTH)/netlist.v
@@ -151,25 +190,42 @@ $(TOP_SYNTH)/netlist.v: $(TOP_SYNTH)/inputs.sha256
 	@grep -h "^synthesis:" $(TOP_SYNTH)/synth.log
 
 $(TOP_DIR)/floorplan.sha256: FORCE
-	$(call stamp,$(TOP_NETLIST) $(addprefix flow/top/,floorplan.tcl strips.tcl pins.tcl) $(TOP_FLOW))
+	$(call stamp,$(TOP_NETLIST) $(addprefix flow/top/,floorplan.tcl strips.tcl pins.tcl) $(SCAN_TCL) $(TOP_FLOW))
 
 $(TOP_DIR)/pdn.sha256: FORCE
 	$(call stamp,$(TOP_DIR)/floorplan.odb flow/top/pdn.tcl $(TOP_FLOW))
 
 $(TOP_DIR)/place.sha256: FORCE
 	$(call stamp,$(TOP_DIR)/pdn.odb $(addprefix flow/top/,place.tcl pins.tcl column_buses.tcl \
-	    result_bus.tcl scan_stitch.tcl) $(TOP_FLOW))
+	    result_bus.tcl scan_stitch.tcl) $(SCAN_TCL) $(TOP_FLOW))
 
 $(TOP_DIR)/groute.sha256: FORCE
 	$(call stamp,$(TOP_DIR)/place.odb flow/top/groute.tcl $(TOP_FLOW))
+
+$(TOP_DIR)/cts.sha256: FORCE
+	$(call stamp,$(TOP_DIR)/place.odb flow/top/cts.tcl $(ROUTE_TCL) $(TOP_FLOW))
+
+$(TOP_DIR)/route.sha256: FORCE
+	$(call stamp,$(TOP_DIR)/cts.odb flow/top/route.tcl $(ROUTE_TCL) $(TOP_FLOW))
+
+$(TOP_DIR)/final.sha256: FORCE
+	$(call stamp,$(TOP_DIR)/route.odb flow/top/final.tcl $(ROUTE_TCL) $(TOP_FLOW))
 
 $(TOP_DIR)/floorplan.sha256: $(TOP_NETLIST) $(SLICE_VIEWS)
 $(TOP_DIR)/pdn.sha256:       $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/place.sha256:     $(TOP_DIR)/pdn.odb
 $(TOP_DIR)/groute.sha256:    $(TOP_DIR)/place.odb
+$(TOP_DIR)/cts.sha256:       $(TOP_DIR)/place.odb
+$(TOP_DIR)/route.sha256:     $(TOP_DIR)/cts.odb
+$(TOP_DIR)/final.sha256:     $(TOP_DIR)/route.odb
 
 $(TOP_DIR)/%.odb: $(TOP_DIR)/%.sha256
 	$(call logged,$(PNR) flow/top/$*.tcl,$(TOP_DIR)/$*.log)
+
+$(TOP_DIR)/rat_top.gds: $(TOP_DIR)/final.odb $(SLICE_DIR)/rat_slice.gds flow/common/stream.py
+	$(call logged,$(STREAM) --def $(TOP_DIR)/final.def \
+	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SLICE_LEF) \
+	    --gds $(CELL_GDS) $(SLICE_DIR)/rat_slice.gds --out $@,$(TOP_DIR)/stream.log)
 
 # Heat map of the global route, from its guides and the grid's wires
 $(TOP_DIR)/groute_congestion.png: $(TOP_DIR)/groute.odb flow/top/congestion_map.py
@@ -177,12 +233,17 @@ $(TOP_DIR)/groute_congestion.png: $(TOP_DIR)/groute.odb flow/top/congestion_map.
 	    --lef $(SLICE_LEF) --settings flow/top/settings.tcl \
 	    --png $@ --summary $(TOP_DIR)/reports/groute_congestion_map.txt
 
-.PHONY: synth-top floorplan-top pdn-top place-top groute-top early-top
+.PHONY: synth-top floorplan-top pdn-top place-top groute-top cts-top route-top final-top \
+        gds-top early-top
 synth-top:     $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/floorplan.odb
 pdn-top:       $(TOP_DIR)/pdn.odb
 place-top:     $(TOP_DIR)/place.odb
 groute-top:    $(TOP_DIR)/groute.odb $(TOP_DIR)/groute_congestion.png
+cts-top:       $(TOP_DIR)/cts.odb
+route-top:     $(TOP_DIR)/route.odb
+final-top:     $(TOP_DIR)/final.odb
+gds-top:       $(TOP_DIR)/rat_top.gds
 
 early-top: $(TOP_DIR)/place.odb
 	signoff run signoff/rat_top.toml --early $(TOP_DIR)/place.def
@@ -200,6 +261,40 @@ timing-top: $(TOP_DIR)/$(TOP_STAGE).odb
 check-top: $(TOP_DIR)/place.odb
 	$(call logged,$(PNR) flow/top/check.tcl,$(TOP_DIR)/check_floorplan.log)
 	@grep -h "^check" $(TOP_DIR)/check_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Scan, SLVT share and floorplan figures
+# ----------------------------------------------------------------------------
+
+DFT_DIR            := $(BUILD)/dft
+SCAN_SLICE_NETLIST := $(SLICE_DIR)/final.v
+SCAN_TOP_NETLIST   := $(TOP_DIR)/final.v
+
+.PHONY: scan-sim-slice scan-sim-top slvt-share utilization-slice utilization-top
+scan-sim-slice: $(SCAN_SLICE_NETLIST)
+	@mkdir -p $(DFT_DIR)
+	$(call logged,tools/scan_sim.sh slice $(SCAN_SLICE_NETLIST),$(DFT_DIR)/scan_sim_slice.log)
+	@grep -h "^scan chain\|^scan_sim" $(DFT_DIR)/scan_sim_slice.log
+
+scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+	@mkdir -p $(DFT_DIR)
+	$(call logged,tools/scan_sim.sh top $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(TOP_DIR)/scan_chains.tsv,$(DFT_DIR)/scan_sim_top.log)
+	@grep -h "^scan chain\|^scan pass\|^scan_sim" $(DFT_DIR)/scan_sim_top.log
+
+slvt-share: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)
+	python3 scripts/slvt_share.py --slice $(SCAN_SLICE_NETLIST) --top $(SCAN_TOP_NETLIST)
+
+# Floorplan figures of a stage's layout, the final one unless SLICE_STAGE
+# or TOP_STAGE names another
+SLICE_STAGE := final
+
+utilization-slice: $(SLICE_DIR)/$(SLICE_STAGE).odb
+	$(call logged,CHECK_LAYOUT=$< $(PNR) flow/check_floorplan.tcl,$(SLICE_DIR)/check_floorplan.$(SLICE_STAGE).log)
+	@grep -h "^check" $(SLICE_DIR)/check_floorplan.$(SLICE_STAGE).log
+
+utilization-top: $(TOP_DIR)/$(TOP_STAGE).odb
+	$(call logged,UTIL_LAYOUT=$< $(PNR) scripts/utilization.tcl,$(TOP_DIR)/utilization.$(TOP_STAGE).log)
+	@grep -h "^util" $(TOP_DIR)/utilization.$(TOP_STAGE).log
 
 # ----------------------------------------------------------------------------
 # Everything
