@@ -16,3 +16,9 @@ PNR        = laypnr -threads $(THREADS) -no_splash -exit
 # Simulation and equivalence
 SIM        = poppy sim
 EQUIV      = eqcheck
+
+# Equivalence of a level: tools/equiv.sh LEVEL NETLIST OUT_DIR, with the
+# level's RTL, INCLUDE, CLOCKS, STAGES and BLOCK_LIBS in the environment. It
+# runs on 4 threads, as in CI.
+EQUIV_THREADS := 4
+EQUIV_CHECK    = THREADS=$(EQUIV_THREADS) tools/equiv.sh
