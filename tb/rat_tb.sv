@@ -179,6 +179,8 @@ module rat_tb;
     int      stat_exact_flushes;
     int      stat_current_flushes;
     int      stat_same_edge_retires;
+    int      stat_next_edge_retires;
+    int      stat_target_retires;
     int      stat_bad_retires;
     int      stat_restore_checked;
 
@@ -286,6 +288,8 @@ module rat_tb;
     bit        drv_flush_valid;
     bit        drv_retire_valid;
     bit        drv_retire_bad;
+    bit        retire_last;
+    bit        retire_with_flush;
     bit        bad_retire_now;
 
     // pending flush of the ROB
@@ -298,6 +302,7 @@ module rat_tb;
     // restore in progress
     bit        rs_active;
     longint    rs_f;
+    rat_group  rs_target;
     int        rs_n;
     longint    rs_rise;
     bit        rs_armed;
@@ -364,6 +369,10 @@ module rat_tb;
     int        h_reset_edges;
     bit        harmed;
     longint    h_release_edge;
+
+    // Shift moves every flop of a stitched netlist, so the fabric-reset
+    // outputs are not judged until the flops have left shift for two edges.
+    int        scan_quiet;
 
     // ========================================================================
     // Group generation
@@ -588,6 +597,13 @@ module rat_tb;
             in_reset      = 1;
             release_count = 0;
             rst_fell      = 0;
+
+            // a pulse that fell and rose between two edges: this is the
+            // first edge after the rise
+            if (rst_n) begin
+                release_count = 1;
+                rise_edge     = edge_count;
+            end
         end else if (release_count < 3) begin
             release_count++;
             in_reset = 1;
@@ -626,9 +642,14 @@ module rat_tb;
         foreach (s1_q[k]) if (s1_q[k].accept_edge + 2 == edge_count && s1_q[k].valid_branches() >= 3) set_status(0);
         present_check();
         if (s_dec_valid && s_dec_ready) accept_group();
-        if (s_retire_valid) retire_group();
+        // A retire of the flushing group itself in the cycle of its flush
+        // keeps only the slots below the new limit, so the flush comes first.
+        retire_last = s_retire_valid && s_flush_valid && s_flush_ready && drv_flush_target != null &&
+                      model.live.size() > 0 && model.live[0] == drv_flush_target && model.live[0].num == s_retire_group;
+        if (s_retire_valid && !retire_last) retire_group();
         restore_checks();
         if (s_flush_valid && s_flush_ready) flush_group();
+        if (retire_last) retire_group();
         if (s_dsp_credit) begin
             if (dsp_owed == 0) fail("bench returned a dispatch credit it did not hold");
             else dsp_owed--;
@@ -736,6 +757,7 @@ module rat_tb;
             fail("bench: transfer without a group");
             return;
         end
+        if (verbose) $display("edge %0d: decode transfer%s", edge_count, edge_count <= discard_until ? ", discarded" : "");
         if (edge_count <= discard_until) begin
             stat_discarded++;
             if (edge_count > discard_until - 2) stat_late_discards++;
@@ -776,6 +798,8 @@ module rat_tb;
         end
         if (drv_retire_bad) fail("bench: retire meant to be illegal names the oldest group");
         if (s_flush_valid && s_flush_ready) stat_same_edge_retires++;
+        if (rs_active && edge_count == rs_f + 1 && g == rs_target) stat_next_edge_retires++;
+        if (rs_active && edge_count == rs_f && g == rs_target) stat_target_retires++;
         for (int i = 0; i < g.limit; i++) begin
             if (g.writes(i)) rel_q.push_back(g.prior_tag[PTAG_W*i +: PTAG_W]);
         end
@@ -805,6 +829,12 @@ module rat_tb;
         foreach (exp_q[k]) begin
             if (exp_q[k].seq <= t.seq) fail("bench: a group older than the flush point was still to be presented");
         end
+
+        // the group accepted at edge f - 1 still reaches the slices at f + 1
+        foreach (s1_q[k]) begin
+            if (s1_q[k].accept_edge == edge_count - 1 && s1_q[k].valid_branches() >= 3) set_status(0);
+            if (s1_q[k].accept_edge == edge_count) stat_discarded++;
+        end
         exp_q.delete();
         s1_q.delete();
         discard_until = edge_count + 2;
@@ -817,6 +847,7 @@ module rat_tb;
         rs_detail   = model.last_detail;
         rs_active   = 1;
         rs_f        = edge_count;
+        rs_target   = t;
         rs_n        = n;
         rs_rise     = -1;
         rs_armed    = 0;
@@ -1069,7 +1100,9 @@ module rat_tb;
         if (model.live.size() > 0) begin
             rat_group g = model.live[0];
             bit ready = g.presented && g.present_edge <= edge_count && !(flush_pending && flush_target == g);
+            bit flushed = flush_pending && flush_target == g && rob_flush_ready === 1'b1;
             bit go;
+            if (retire_with_flush) ready = g.presented && flushed;
             if (retire_force != null) go = (retire_force == g);
             else go = (retire_mode == PROMPT) || (retire_mode == RANDOM && chance(retire_pct));
             if (ready && go) begin
@@ -1159,8 +1192,10 @@ module rat_tb;
         h_fell     = 0;
         h_reset_edges = h_in_reset ? h_reset_edges + 1 : 0;
         if (h_reset_edges >= 3) harmed = 1;
+        if (scan_en) scan_quiet = 3;
+        else if (scan_quiet > 0) scan_quiet--;
         if (verbose && h_in_reset) $display("hclk edge %0d in fabric reset: ahb_readyout %0d ahb_resp %0d", hedge_count, ahb_readyout, ahb_resp);
-        if (harmed && was_reset && (!ahb_readyout || ahb_resp)) begin
+        if (harmed && was_reset && scan_quiet == 0 && (!ahb_readyout || ahb_resp)) begin
             fail($sformatf("fabric reset: ahb_readyout %0d ahb_resp %0d, expected ready and OKAY", ahb_readyout, ahb_resp));
         end
         if (h_in_reset) begin
@@ -1926,6 +1961,111 @@ module rat_tb;
         probe_map();
         write(ADDR_STATUS_CLEAR, 32'h3);
         expect_status(3'b000, "STATUS_CLEAR of both bits");
+
+        // three branches accepted the edge before a flush: launched, so BRANCH_ERR
+        y = make_group(MODE_FULL);
+        send(y);
+        wait_presented(y);
+        g = make_group(MODE_THREE_BRANCH);
+        send(g);
+        guard = 0;
+        while (g.seq < 0) begin
+            step(1);
+            guard++;
+            if (guard > 50) fail("bench: three-branch group never accepted");
+        end
+        flush_at(y, 0);
+        if (g.accept_edge != rs_f - 1) fail("bench: three-branch group not accepted the edge before the flush");
+        read(ADDR_STATUS, value);
+        if (!value[0]) fail("BRANCH_ERR not set by a three-branch group accepted the edge before a flush");
+        write(ADDR_STATUS_CLEAR, 32'h1);
+
+        // three branches accepted at the flush edge: discarded, so no BRANCH_ERR
+        y = make_group(MODE_FULL);
+        send(y);
+        wait_presented(y);
+        begin
+            int discarded = stat_discarded;
+            g = make_group(MODE_THREE_BRANCH);
+            send(g);
+            flush_target  = y;
+            flush_slot    = 0;
+            flush_keep    = 1;
+            flush_pending = 1;
+            step(2);
+            wait_restore();
+            if (stat_discarded == discarded) fail("bench: three-branch group was not discarded by the flush");
+        end
+        expect_status(3'b000, "three-branch group discarded by a flush");
+
+        // oldest group retired at the edge after a flush on its checkpoint
+        for (int k = 0; k < 2; k++) begin
+            int retired = stat_next_edge_retires;
+            drain();
+            retire_mode = HOLD;
+            g = walk_group(70, 3);
+            h = make_group(MODE_TWO_BRANCH);
+            send(g);
+            send(h);
+            wait_presented(h);
+            retire_force  = g;
+            flush_target  = g;
+            flush_slot    = 3 - k;
+            flush_keep    = chance(50);
+            flush_pending = 1;
+            guard         = 0;
+            while (flush_pending) begin
+                step(1);
+                guard++;
+                if (guard > 50) fail("bench: flush on the oldest group never accepted");
+            end
+            wait_restore();
+            if (stat_next_edge_retires == retired) fail("bench: the flushing group was not retired at the edge after its flush");
+            probe_map();
+        end
+
+        // The oldest group, cut once, is retired in the cycle of a second
+        // flush into it, on or before the checkpoint that the cut left. The
+        // retire frees that checkpoint as the flush cuts the ring back to it,
+        // so the ring count goes negative for one cycle.
+        for (int k = 0; k < 2; k++) begin
+            int retired = stat_target_retires;
+            drain();
+            retire_mode = HOLD;
+            g = walk_group(90, 3);
+            h = make_group(MODE_TWO_BRANCH);
+            send(g);
+            send(h);
+            wait_presented(h);
+            flush_at(g, 6);
+            retire_force      = g;
+            retire_with_flush = 1;
+            flush_target      = g;
+            flush_slot        = 3 - k;
+            flush_keep        = chance(50);
+            flush_pending     = 1;
+            guard             = 0;
+            while (flush_pending) begin
+                step(1);
+                guard++;
+                if (guard > 50) fail("bench: second flush on the oldest group never accepted");
+            end
+            retire_with_flush = 0;
+            wait_restore();
+            if (stat_target_retires == retired) fail("bench: the flushing group was not retired in the cycle of its flush");
+            if (model.live.size() != 0) fail("bench: groups left after the flushing group retired");
+            probe_map();
+        end
+
+        // checkpoints handed out and restored after the cut
+        dec_rate     = 100;
+        dec_mode     = MODE_TWO_BRANCH;
+        retire_mode  = RANDOM;
+        retire_pct   = 60;
+        release_mode = RANDOM;
+        flush_style  = FLUSH_BRANCH;
+        flush_pct    = 40;
+        step(150);
         retire_mode = PROMPT;
         drain();
     endtask
@@ -1948,14 +2088,18 @@ module rat_tb;
         credit_mode = PROMPT;
         step(50);
 
-        // 64 groups in flight
+        // 64 groups in flight, taken at one a cycle up to the last number
         retire_mode = HOLD;
         dec_mode    = MODE_FEW;
         guard       = 0;
         while (model.live.size() < GROUPS) begin
+            int held_before = model.live.size();
             step(1);
             guard++;
             if (guard > 400) fail($sformatf("decode stalled with %0d groups in flight, before 64", model.live.size()));
+            if (guard > 8 && model.live.size() == held_before) begin
+                fail($sformatf("decode stalled with %0d groups in flight, every other resource free", held_before));
+            end
         end
         step(30);
         retire_mode = RANDOM;
@@ -1987,6 +2131,18 @@ module rat_tb;
         dry_slice = 2;
         dec_mode  = MODE_DRY;
         step(300);
+
+        // every slice in turn takes and releases ten tags a group, so that
+        // bursts of releases cross rows of its ring and come back as pops
+        drain();
+        dec_rate     = 100;
+        dec_mode     = MODE_DRY;
+        retire_mode  = PROMPT;
+        release_mode = PROMPT;
+        for (int k = 0; k < SLICES; k++) begin
+            dry_slice = k;
+            step(45);
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -2008,13 +2164,26 @@ module rat_tb;
         // core reset in mid-traffic with COUNT_EN off, a counter read inside it
         write(ADDR_CONTROL, 32'h0);
         step(20);
+        dec_rate    = 100;
+        dec_mode    = MODE_FULL;
+        flush_pct   = 0;
+        retire_mode = HOLD;
         fork
             core_reset(30);
             begin
+                ahb_transfer fabric [$];
                 hstep(5);
                 t = ahb_submit(ADDR_GROUPS, 1'b0, 32'd0);
                 ahb_wait(t);
                 if (!t.resp) fail("counter read during a core reset did not end with ERROR");
+                fabric.push_back(ahb_submit(ADDR_ID, 1'b0, 32'd0));
+                fabric.push_back(ahb_submit(ADDR_CONTROL, 1'b1, 32'h1));
+                fabric.push_back(ahb_submit(ADDR_CONTROL, 1'b0, 32'd0));
+                fabric.push_back(ahb_submit(ADDR_CONTROL, 1'b1, 32'h0));
+                fabric.push_back(ahb_submit(ADDR_STATUS, 1'b0, 32'd0));
+                fabric.push_back(ahb_submit(ADDR_CONTROL, 1'b0, 32'd0));
+                foreach (fabric[k]) ahb_wait(fabric[k]);
+                if (fabric[2].resp || fabric[2].rdata != 1) fail("CONTROL does not answer during a core reset");
             end
         join
 
@@ -2114,6 +2283,151 @@ module rat_tb;
             end
         join
         junk_in_reset     = 0;
+        step(200);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // both resets at once, released in either order
+    // ------------------------------------------------------------------------
+    task automatic decode_knobs_for_first_transfer();
+        dec_rate     = 100;
+        dec_mode     = MODE_FULL;
+        withdraw_pct = 0;
+        flush_pct    = 0;
+        retire_mode  = HOLD;
+    endtask
+
+    task automatic first_decode_after_reset();
+        wait_ready_after_reset();
+        step(1);
+        if (model.live.size() == 0) fail("no decode transfer at the fifth clk edge after rst_n rose");
+        else if (model.live[0].seq != 0) fail("first group after a core reset is not number 0");
+        else if (model.live[0].accept_edge != rise_edge + 4) fail("first decode transfer after a core reset is not at the fifth clk edge after rst_n rose");
+        wait_presented(model.live[0]);
+        flush_at(model.live[0], 0);
+        retire_mode = PROMPT;
+    endtask
+
+    task automatic release_fabric(output longint release_at);
+        @(posedge hclk);
+        #(0.1);
+        hresetn    = 1'b1;
+        release_at = hedge_count;
+    endtask
+
+    task automatic both_resets(bit fabric_first, bit shift, int stagger);
+        ahb_transfer t;
+        ahb_transfer first;
+        ahb_transfer second;
+        longint release_at;
+        real core_delay   = period_ns * (0.05 + 0.9 * pick(1000) / 1000.0);
+        real fabric_delay = period_ns * (0.05 + 0.9 * pick(1000) / 1000.0);
+        real rise_delay   = period_ns * (0.05 + 0.9 * pick(1000) / 1000.0);
+
+        while (ahb_queue.size() > 0 || ahb_address != null || ahb_data != null) hstep(1);
+
+        // a core-domain read in flight when both fall
+        t = ahb_submit(ADDR_OPERATIONS, 1'b0, 32'd0);
+        while (t.ap_hedge < 0) hstep(1);
+        fork
+            begin
+                #(core_delay);
+                rst_n = 1'b0;
+            end
+            begin
+                #(fabric_delay + stagger * period_ns);
+                hresetn = 1'b0;
+            end
+        join
+        decode_knobs_for_first_transfer();
+
+        // shift with random chain inputs while both are held
+        if (shift) begin
+            step(2);
+            scan_en = 1'b1;
+            repeat (16) begin
+                scan_in = 37'({rnd32(), rnd32()});
+                step(1);
+            end
+            scan_en = 1'b0;
+            scan_in = '0;
+        end
+
+        // long enough for the request phase to clear in both domains
+        step(30);
+
+        if (fabric_first) begin
+            release_fabric(release_at);
+            first  = ahb_submit(ADDR_GROUPS, 1'b0, 32'd0);
+            second = ahb_submit(ADDR_CONTROL, 1'b0, 32'd0);
+            ahb_wait(first);
+            ahb_wait(second);
+            if (first.ap_hedge != release_at + 2) begin
+                fail($sformatf("first transfer after the fabric reset took its address phase at hclk edge %0d, expected %0d", first.ap_hedge, release_at + 2));
+            end
+            if (!first.resp) fail("counter read in the first cycle after the fabric reset, with the core still in reset, did not end with ERROR");
+            if (second.resp || second.rdata != 32'h1) fail("CONTROL after both resets is not at its reset value");
+            step(10);
+            #(rise_delay);
+            rst_n = 1'b1;
+            first_decode_after_reset();
+
+            // core-domain reads from the first cycle after the core reset ends
+            first = null;
+            for (int k = 0; k < 10 && (first == null || first.resp); k++) begin
+                first = ahb_submit(ADDR_GROUPS, 1'b0, 32'd0);
+                ahb_settle(first);
+            end
+            if (first.resp) fail("counter reads after both resets still end with ERROR");
+        end else begin
+            #(rise_delay);
+            rst_n = 1'b1;
+            first_decode_after_reset();
+            step(20);
+            release_fabric(release_at);
+            first  = ahb_submit(ADDR_OPERATIONS, 1'b0, 32'd0);
+            second = ahb_submit(ADDR_CONTROL, 1'b0, 32'd0);
+            ahb_settle(first);
+            ahb_settle(second);
+            if (first.ap_hedge != release_at + 2) begin
+                fail($sformatf("first transfer after the fabric reset took its address phase at hclk edge %0d, expected %0d", first.ap_hedge, release_at + 2));
+            end
+            if (first.resp) fail("counter read in the first cycle after the fabric reset, with the core out of reset, ended with ERROR");
+            if (second.resp || second.rdata != 32'h1) fail("CONTROL after both resets is not at its reset value");
+        end
+    endtask
+
+    task automatic test_reset_both();
+        junk_in_reset = 1;
+        for (int k = 0; k < 3; k++) begin
+            random_knobs();
+            bad_retire_pct = 0;
+            background_ahb(10);
+            step(250);
+            both_resets(k != 1, k == 1, k == 2 ? 12 : 0);
+        end
+
+        // core pulses shorter than a clk period, between two edges and
+        // across one, with a fabric pulse shorter than an hclk period
+        for (int k = 0; k < 2; k++) begin
+            random_knobs();
+            bad_retire_pct = 0;
+            step(150);
+            decode_knobs_for_first_transfer();
+            fork
+                begin
+                    #(period_ns * (0.35 * k));
+                    rst_n = 1'b0;
+                    #(period_ns * (0.5 + 0.2 * k));
+                    rst_n = 1'b1;
+                end
+                fabric_reset(1);
+            join
+            first_decode_after_reset();
+        end
+        junk_in_reset = 0;
+        random_knobs();
+        bad_retire_pct = 0;
         step(200);
     endtask
 
@@ -2329,6 +2643,7 @@ module rat_tb;
         bad_retire_now = 0;
         flush_pending = 0;
         retire_force  = null;
+        rs_target     = null;
         window_start  = -1;
         window_ops    = 0;
         stat_groups   = 0;
@@ -2341,6 +2656,10 @@ module rat_tb;
         stat_exact_flushes = 0;
         stat_current_flushes = 0;
         stat_same_edge_retires = 0;
+        stat_next_edge_retires = 0;
+        stat_target_retires = 0;
+        retire_last       = 0;
+        retire_with_flush = 0;
         stat_bad_retires = 0;
         stat_restore_checked = 0;
         for (int b = 0; b < 2; b++) begin
@@ -2365,6 +2684,7 @@ module rat_tb;
         h_reset_edges  = 0;
         harmed         = 0;
         h_release_edge = -1;
+        scan_quiet     = 0;
         reset_state();
         defaults();
 
@@ -2415,6 +2735,7 @@ module rat_tb;
             "review_ckpt":  test_review_ckpt();
             "review_stall": test_review_stall();
             "review_reset": test_review_reset();
+            "reset_both":   test_reset_both();
             "registers":    test_registers();
             "random":       test_random();
             default:        fail($sformatf("unknown test %s", test_name));
