@@ -384,8 +384,12 @@ The outcomes below hold where two requests meet on one resource.
 
 * A flush and a retire in the same cycle both take effect. The retired group
   is older than the flushing operation, or is group G itself after an earlier
-  flush cut it. A retired group's checkpoints are older than the flush point,
-  so the checkpoint choice and n do not depend on the retire.
+  flush cut it. The checkpoints of an older group are older than the flush
+  point, so the checkpoint choice and n do not depend on its retire. Where
+  the retired group is G itself, the flush takes effect first: G takes the
+  new slot limit, and its retire releases the prior tags of the slots below
+  that limit only, even where G's remaining checkpoint lies at or after the
+  new flush slot.
 * A flush and a release in the same cycle both take effect. Releases never
   name a tag that the restore frees.
 * A release cannot name a tag that is popped in the same cycle, because only
