@@ -100,7 +100,6 @@ module rat_free_list (
 
     reg  [SLOTS-1:0]       rel_valid_q;
     reg  [SLOTS*TAG_W-1:0] rel_tag_q;
-    wire                   rel_clk;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -110,14 +109,9 @@ module rat_free_list (
         end
     end
 
-    rat_clock_gate u_rel_gate (
-        .clk       (clk),
-        .enable    ((|rel_valid) | reset),
-        .scan_en   (scan_en),
-        .gated_clk (rel_clk)
-    );
-
-    always @(posedge rel_clk) begin
+    // Taken at every edge and read only under rel_valid_q, for the same
+    // reason as the group fields of the slice
+    always @(posedge clk) begin
         rel_tag_q <= rel_tag;
     end
 

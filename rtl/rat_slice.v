@@ -121,7 +121,6 @@ module rat_slice (
     reg  [1:0]                grp_ckpt_valid_q;
     reg  [7:0]                grp_ckpt_slot_q;
     reg  [2*CKPT_W-1:0]       grp_ckpt_id_q;
-    wire                      grp_clk;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -131,14 +130,11 @@ module rat_slice (
         end
     end
 
-    rat_clock_gate u_grp_gate (
-        .clk       (clk),
-        .enable    (grp_valid | reset),
-        .scan_en   (scan_en),
-        .gated_clk (grp_clk)
-    );
-
-    always @(posedge grp_clk) begin
+    // The fields are taken at every edge and read only under grp_valid_q.
+    // A gate on grp_valid would need the port within some 50 ps of its
+    // budget, because the gate's clock pin leads the registers by over
+    // 100 ps.
+    always @(posedge clk) begin
         grp_number_q     <= grp_number;
         grp_op_valid_q   <= grp_op_valid;
         grp_src_num_q    <= grp_src_num;
