@@ -6,8 +6,10 @@
 # its capacity less the layer's reserve, so an earlier report is emptied
 # first. An edge that needs more than its full track count fails the stage.
 # One that only eats into the reserve is counted and passes, as the router
-# itself lets it pass (GRT-9010). The full count is taken from the smallest
-# reserve of any layer, which gives the fewest tracks.
+# itself lets it pass (GRT-9010). The reported capacity is the full count
+# less the reserve, rounded down, so the full count is at least the
+# capacity over one less the reserve, rounded up. That bound is taken with
+# the smallest reserve of any layer, which gives the fewest tracks.
 proc global_route_checked {report guide adjustments} {
     close [open $report w]
     global_route \
@@ -23,7 +25,7 @@ proc global_route_checked {report guide adjustments} {
     set over_tracks  0
     foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
         incr over_reserve
-        if {$usage > floor($capacity / (1.0 - $reserve))} {
+        if {$usage > ceil($capacity / (1.0 - $reserve))} {
             incr over_tracks
         }
     }

@@ -222,3 +222,7 @@ foreach flavor {R L SL} {
 
 # Rounds of timing repair on the extracted routed layout
 set eco_rounds      3
+
+# Buffer for ports that meet logic, and the ports left without one
+set port_buffer       BUFx2_ASAP7_75t_R
+set port_buffer_skip  {clk hclk scan_en slice_id*}

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] settings.tcl]
 source flow/common/route.tcl
 set_thread_count $threads
 
+set reports $build_dir/reports
+file mkdir $reports
+
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
@@ -66,7 +69,7 @@ check_placement
 
 estimate_parasitics -placement
 report_stage_timing cts
-report_clock_latency -digits 1 > $build_dir/reports/cts.latency.txt
+report_clock_latency -digits 1 > $reports/cts.latency.txt
 
 write_db  $build_dir/cts.odb
 write_def $build_dir/cts.def

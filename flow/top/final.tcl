@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source flow/common/route.tcl
+source flow/common/ports.tcl
 set_thread_count $threads
 
 set reports $build_dir/reports
@@ -39,6 +40,11 @@ set_extraction_rules_file $rules
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 
+# Sign-off wants a buffer at every port that switches. Those that repair
+# left bare get one here, and the repair below routes them.
+set port_buffers [buffer_bare_ports $port_buffer $port_buffer_skip]
+puts "final: $port_buffers port buffers added"
+
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage_timing routed
 
@@ -70,7 +76,7 @@ check_route_clean $reports/final_drc.rpt
 
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells [get_lib_cells {FILLER* DECAP* TAPCELL*}] $build_dir/final.v
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final.v
 
 # ----------------------------------------------------------------------------
 # Results

@@ -130,17 +130,19 @@ set setup_margin     40
 # spine and over the columns beside it. A trunk between two rows is about
 # 106 um long and costs some 20 ps of wire behind its repeater.
 set column_buses     {grp_* rel_* rsr_* walk_*}
-set column_layers    M6-M7
+set column_layers    M5-M7
 set repeater_cell    BUFx12f_ASAP7_75t_R
 set repeater_gap     0.108
 
 # The row gates and repeaters of the result bus are SLVT, which the core's
 # leakage budget keeps for the S1 loop and the paths across the die. The
-# last row's trunks, into the south strip, may also take M5 in the spine.
+# trunks may also take M5 in the spine: on M6 and M7 alone the first
+# detailed route left some 20,000 shorts on each, down the spine and along
+# the north strip.
 set result_rows      u_row
 set result_flavour   SL
 set result_repeater  BUFx12f_ASAP7_75t_SL
-set result_layers    M6-M7
+set result_layers    M5-M7
 set last_row_layers  M5-M7
 
 # Other nets that cross the die, between the strips or from a strip to a
@@ -167,7 +169,7 @@ set fabric_chains    {36}
 # no cell pins here and carry the long bus trunks, with vias only at the
 # repeaters and at the drops into the spine, and their power straps are
 # already taken out of the capacity, so a smaller reserve is held there.
-set grt_adjustments  {M2-M5 0.25 M6-M7 0.10}
+set grt_adjustments  {M2-M5 0.25 M6-M7 0.20}
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -180,8 +182,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew    25
 
-# Hold slack (ps) that repair aims for at the fast corner
-set hold_margin       5
+# Hold slack (ps) that repair aims for at the fast corner. Flat timing of
+# both levels read the top's port registers 5 to 6 ps worse than the top
+# alone, because the mean clock arrival that the port budgets count from
+# takes in the slices' registers.
+set hold_margin       10
 
 # ----------------------------------------------------------------------------
 # Routing and fill
@@ -194,3 +199,7 @@ foreach flavor {R L SL} {
     }
 }
 set eco_rounds        3
+
+# Buffer for ports that meet logic, and the ports left without one
+set port_buffer       BUFx2_ASAP7_75t_R
+set port_buffer_skip  {clk hclk scan_en slice_id*}
