@@ -31,6 +31,7 @@ ROWS_TCL   := flow/common/rows.tcl
 SCAN_TCL   := flow/common/scan.tcl
 CLOCK_TCL  := flow/common/clock.tcl
 ROUTE_TCL  := flow/common/route.tcl
+PORTS_TCL  := flow/common/ports.tcl
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -95,7 +96,7 @@ $(SLICE_DIR)/route.sha256: FORCE
 	$(call stamp,$(SLICE_DIR)/cts.odb flow/slice/route.tcl $(ROUTE_TCL) $(SLICE_FLOW))
 
 $(SLICE_DIR)/final.sha256: FORCE
-	$(call stamp,$(SLICE_DIR)/route.odb flow/slice/final.tcl $(ROUTE_TCL) $(SLICE_FLOW))
+	$(call stamp,$(SLICE_DIR)/route.odb flow/slice/final.tcl $(ROUTE_TCL) $(PORTS_TCL) $(SLICE_FLOW))
 
 $(SLICE_DIR)/views.sha256: FORCE
 	$(call stamp,$(SLICE_DIR)/final.odb flow/slice/views.tcl $(SLICE_FLOW))
@@ -209,7 +210,7 @@ $(TOP_DIR)/route.sha256: FORCE
 	$(call stamp,$(TOP_DIR)/cts.odb flow/top/route.tcl $(ROUTE_TCL) $(TOP_FLOW))
 
 $(TOP_DIR)/final.sha256: FORCE
-	$(call stamp,$(TOP_DIR)/route.odb flow/top/final.tcl $(ROUTE_TCL) $(TOP_FLOW))
+	$(call stamp,$(TOP_DIR)/route.odb flow/top/final.tcl $(ROUTE_TCL) $(PORTS_TCL) $(TOP_FLOW))
 
 $(TOP_DIR)/floorplan.sha256: $(TOP_NETLIST) $(SLICE_VIEWS)
 $(TOP_DIR)/pdn.sha256:       $(TOP_DIR)/floorplan.odb
@@ -263,6 +264,75 @@ check-top: $(TOP_DIR)/place.odb
 	@grep -h "^check" $(TOP_DIR)/check_floorplan.log
 
 # ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR := $(BUILD)/equiv
+
+.PHONY: equiv-slice equiv-top
+equiv-slice: $(SLICE_DIR)/final.odb
+	@mkdir -p $(EQUIV_DIR)
+	$(call logged,RTL="$(SLICE_RTL)" INCLUDE=$(INCLUDE) CLOCKS=clk STAGES=$(SLICE_SYNTH)/stages \
+	    $(EQUIV_CHECK) rat_slice $(SLICE_DIR)/final.v $(EQUIV_DIR)/rat_slice,$(EQUIV_DIR)/rat_slice.log)
+	@grep -h "^equivalence:" $(EQUIV_DIR)/rat_slice.log
+
+equiv-top: $(TOP_DIR)/final.odb $(SLICE_LIB_SLOW)
+	@mkdir -p $(EQUIV_DIR)
+	$(call logged,RTL="$(TOP_RTL)" INCLUDE=$(INCLUDE) CLOCKS="clk hclk" BLOCK_LIBS=$(SLICE_LIB_SLOW) \
+	    STAGES=$(TOP_SYNTH)/stages $(EQUIV_CHECK) rat_top $(TOP_DIR)/final.v $(EQUIV_DIR)/rat_top,$(EQUIV_DIR)/rat_top.log)
+	@grep -h "^equivalence:" $(EQUIV_DIR)/rat_top.log
+
+# ----------------------------------------------------------------------------
+# Idle power and flat timing
+# ----------------------------------------------------------------------------
+
+# Idle against full-load standard-cell power from the workload's two windows,
+# on the final layouts with their own extraction unless POWER_ARGS names
+# other inputs
+FLAT_LAYOUT := $(BUILD)/power/flat
+POWER_ARGS  := --clock-tree-built \
+    --slice-design $(SLICE_DIR)/final.odb --slice-spef $(FLAT_LAYOUT)/rat_slice.spef \
+    --top-design $(TOP_DIR)/final.odb --top-spef $(FLAT_LAYOUT)/rat_top.spef
+
+.PHONY: power-idle flat-timing flat-layout flat-timing-layout
+power-idle: flat-layout
+	@mkdir -p $(BUILD)/power
+	PNR="$(PNR)" python3 scripts/idle_power.py --out $(BUILD)/power $(POWER_ARGS)
+
+# Flat timing and the clock trees across both levels, one corner and mode a
+# session, from the sign-off netlists and SPEF unless FLAT_INPUTS names others
+FLAT_CORNERS := slow fast
+FLAT_MODES   := func shift
+FLAT_INPUTS  :=
+
+flat-timing:
+	@mkdir -p $(BUILD)/power
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    for mode in $(FLAT_MODES); do \
+	        log=$(BUILD)/power/flat.$$corner.$$mode.log; \
+	        env $(FLAT_INPUTS) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	            $(PNR) flow/flat/flat_timing.tcl > $$log 2>&1 || status=1; \
+	        grep -h "^flat" $$log || { echo "flat-timing: no figures in $$log"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
+
+# Netlists and extracted parasitics of the final layouts, written by the
+# layout tool, for the power and the flat timing before sign-off has run
+flat-layout: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
+	@mkdir -p $(FLAT_LAYOUT)
+	$(call logged,FLAT_LEVEL=rat_slice FLAT_DATABASE=$(SLICE_DIR)/final.odb FLAT_OUT=$(FLAT_LAYOUT) \
+	    $(PNR) flow/flat/write_level.tcl,$(FLAT_LAYOUT)/rat_slice.log)
+	$(call logged,FLAT_LEVEL=rat_top FLAT_DATABASE=$(TOP_DIR)/final.odb FLAT_OUT=$(FLAT_LAYOUT) \
+	    $(PNR) flow/flat/write_level.tcl,$(FLAT_LAYOUT)/rat_top.log)
+
+flat-timing-layout: flat-layout
+	$(MAKE) flat-timing FLAT_INPUTS="CLOCK_TREE_BUILT=1 FLAT_REPORTS=$(FLAT_LAYOUT)/reports \
+	    FLAT_SLICE_NETLIST=$(FLAT_LAYOUT)/rat_slice.v FLAT_TOP_NETLIST=$(FLAT_LAYOUT)/rat_top.v \
+	    FLAT_SLICE_SPEF=$(FLAT_LAYOUT)/rat_slice.spef FLAT_TOP_SPEF=$(FLAT_LAYOUT)/rat_top.spef"
+
+# ----------------------------------------------------------------------------
 # Scan, SLVT share and floorplan figures
 # ----------------------------------------------------------------------------
 
@@ -297,11 +367,27 @@ utilization-top: $(TOP_DIR)/$(TOP_STAGE).odb
 	@grep -h "^util" $(TOP_DIR)/utilization.$(TOP_STAGE).log
 
 # ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+# Four-state simulation of the top from unknown values through both resets
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	$(call logged,tools/xcheck.sh,$(BUILD)/xcheck/xcheck.log)
+	@grep -h "^xcheck\|^XCHECK" $(BUILD)/xcheck/xcheck.log
+
+# ----------------------------------------------------------------------------
 # Everything
 # ----------------------------------------------------------------------------
 
-.PHONY: all ci clean
-all: place-slice views-slice place-top
+.PHONY: all ci signoff clean
+all: gds-slice views-slice gds-top
+
+# Every level from the sources to GDS, the whole sign-off of each, and the
+# project's own checks
+signoff:
+	scripts/signoff.sh
 
 # Sign-off checks on the sources, and the flow as far as it goes at each
 # level with its checks

@@ -28,29 +28,35 @@ step() {
     fi
 }
 
-# Sign-off checks on the sources, with mutants now that the bench passes
+# Checks of the routed layout that CI holds each level to: constraints,
+# macros, supplies, routing and slack against signoff/pending
+layout_checks=sdc,constrained,exceptions,macros,grid,routing,slack
+
+# Sign-off checks on the sources, with coverage from RTL freeze on
 for level in rat_slice rat_top; do
     step "$level-function" signoff run signoff/$level.toml -j 8 \
-        --only lock,design,bench,mutants --out build/signoff/$level.function
+        --only lock,design,bench,coverage,mutants --out build/signoff/$level.function
 done
+step xcheck         make xcheck
 
-# Flow at full size, as far as it goes
-step slice-place  make place-slice
-step slice-check  make check-slice
-step slice-timing make timing-slice
-step slice-views  make views-slice
-step slice-early  make early-slice
-step top-place    make place-top
-step top-check    make check-top
+# Slice at full size through detailed routing
+step slice-place    make place-slice
+step slice-check    make check-slice
+step slice-early    make early-slice
+step slice-final    make final-slice gds-slice views-slice
+step slice-layout   signoff run signoff/rat_slice.toml -j 8 \
+    --only $layout_checks --out build/signoff/rat_slice.layout
+step slice-equiv    make equiv-slice
+step slice-scan     make scan-sim-slice
 
-step top-groute   make groute-top
-step top-timing   make timing-top TOP_STAGE=groute
-step top-early    make early-top
-
-# Slack that the pending list does not name
-step slack-pending python3 scripts/check_slack.py \
-    build/rat_slice/timing.func.log build/rat_slice/timing.shift.log \
-    build/rat_top/timing.func.log build/rat_top/timing.shift.log
+# Top on the routed slice's views
+step top-place      make place-top
+step top-check      make check-top
+step top-early      make early-top
+step top-final      make final-top gds-top
+step top-layout     signoff run signoff/rat_top.toml -j 8 \
+    --only $layout_checks --out build/signoff/rat_top.layout
+step top-equiv      make equiv-top
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh  Every level to GDS, sign-off and the project's checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff-steps
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local log=$log_dir/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "step $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "step $name: FAIL ($((SECONDS - start)) s)"
+    fi
+    grep -h "^SIGNOFF\|^equivalence\|^scan_sim\|^XCHECK\|^slvt\|^check\|^util\|^idle\|^flat" "$log" \
+        | sed 's/^/    /'
+}
+
+# Layout of both levels, the slice first, since the top is built on its views
+step layout        make gds-slice views-slice gds-top
+
+# Whole sign-off runs, the slice first: the top's levels check reads it
+step signoff-slice signoff run signoff/rat_slice.toml -j 8
+step signoff-top   signoff run signoff/rat_top.toml -j 8
+
+# Checks that sign-off does not make
+step equiv-slice   make equiv-slice
+step equiv-top     make equiv-top
+step scan-slice    make scan-sim-slice
+step scan-top      make scan-sim-top
+step xcheck        make xcheck
+step slvt-share    make slvt-share
+step util-slice    make utilization-slice SLICE_STAGE=final
+step util-top      make utilization-top TOP_STAGE=final
+step idle-power    make power-idle
+step flat-timing   make flat-timing-layout
+
+echo
+[ -n "$failures" ] && echo "failed steps:$failures"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
