@@ -5,7 +5,8 @@ design  = "designs/rat_slice.json"
 
 [files]
 synth = "build/synth/rat_slice/netlist.v"
-def   = "build/rat_slice/place.def"
+def   = "build/rat_slice/final.def"
+gds   = "build/rat_slice/rat_slice.gds"
 
 [[mode]]
 name = "func"
