@@ -54,6 +54,8 @@ step top-place      make place-top
 step top-check      make check-top
 step top-early      make early-top
 step top-final      make final-top gds-top
+step top-feed       bash -c "python3 scripts/feed_points.py --def build/rat_top/final.def \
+    --out build/rat_top/feed_points.toml && cmp build/rat_top/feed_points.toml signoff/rat_top.power.toml"
 step top-layout     signoff run signoff/rat_top.toml -j 8 \
     --only $layout_checks --out build/signoff/rat_top.layout
 step top-equiv      make equiv-top

@@ -223,6 +223,9 @@ foreach flavor {R L SL} {
 # Rounds of timing repair on the extracted routed layout
 set eco_rounds      3
 
-# Buffer for ports that meet logic, and the ports left without one
-set port_buffer       BUFx2_ASAP7_75t_R
+# Buffers for ports that meet logic, and the ports left without one. The
+# slice's outputs drive the top's wires to the spine and the north strip,
+# so they get a strong buffer.
+set port_buffer_in    BUFx2_ASAP7_75t_R
+set port_buffer_out   BUFx6f_ASAP7_75t_R
 set port_buffer_skip  {clk hclk scan_en slice_id*}

@@ -42,7 +42,7 @@ set_extraction_rules_file $rules
 
 # Sign-off wants a buffer at every port that switches. Those that repair
 # left bare get one here, and the repair below routes them.
-set port_buffers [buffer_bare_ports $port_buffer $port_buffer_skip]
+set port_buffers [buffer_bare_ports $port_buffer_in $port_buffer_out $port_buffer_skip]
 puts "final: $port_buffers port buffers added"
 
 extract_parasitics -for_timing -ext_model_file $rules

@@ -53,7 +53,8 @@ foreach net [[ord::get_db_block] getNets] {
     set heights {}
     set bus     0
     foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] isDoNotTouch]} {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
             set bus 1
         }
         lassign [$iterm getAvgXY] found x y

@@ -200,6 +200,7 @@ foreach flavor {R L SL} {
 }
 set eco_rounds        3
 
-# Buffer for ports that meet logic, and the ports left without one
-set port_buffer       BUFx2_ASAP7_75t_R
+# Buffers for ports that meet logic, and the ports left without one
+set port_buffer_in    BUFx2_ASAP7_75t_R
+set port_buffer_out   BUFx4_ASAP7_75t_R
 set port_buffer_skip  {clk hclk scan_en slice_id*}
