@@ -160,8 +160,8 @@ check-slice: $(SLICE_DIR)/place.odb
 	$(call logged,$(PNR) flow/check_floorplan.tcl,$(SLICE_DIR)/check_floorplan.log)
 	@grep -h "^check" $(SLICE_DIR)/check_floorplan.log
 
-image-slice: $(SLICE_DIR)/place.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/slice/image.tcl \
+image-slice: $(SLICE_DIR)/final.odb
+	STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/slice/image.tcl \
 	    > $(SLICE_DIR)/image.log 2>&1
 
 early-slice: $(SLICE_DIR)/place.odb
@@ -245,6 +245,11 @@ cts-top:       $(TOP_DIR)/cts.odb
 route-top:     $(TOP_DIR)/route.odb
 final-top:     $(TOP_DIR)/final.odb
 gds-top:       $(TOP_DIR)/rat_top.gds
+
+.PHONY: image-top
+image-top: $(TOP_DIR)/final.odb
+	TOP_DEF=$(TOP_DIR)/final.def TOP_IMAGE=$(TOP_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/top/image.tcl > $(TOP_DIR)/image.log 2>&1
 
 early-top: $(TOP_DIR)/place.odb
 	signoff run signoff/rat_top.toml --early $(TOP_DIR)/place.def

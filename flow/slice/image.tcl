@@ -13,4 +13,7 @@ foreach lef [concat $cell_lefs $sram_lefs] {
 }
 read_def $build_dir/$stage.def
 
-save_image -resolution 0.05 $build_dir/$stage.png
+save_image -resolution 0.1 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $build_dir/$stage.png

@@ -32,48 +32,32 @@ set block [ord::get_db_block]
 # Global placement
 # ----------------------------------------------------------------------------
 
-# The checkpoint banks' buses run east under and over the history SRAM, on
-# the horizontal layers, through the bands between it and the core's edges.
-# Global placement holds cells there to a lower density, or the global
-# route overflows in both bands. The blockages go before legalization,
+# The history SRAM's read data turns at the corners of its pin side, which
+# global placement leaves empty. The blockages go before legalization,
 # which would count the taps under them as faults.
-set core [$block getCoreArea]
 set hist_box {}
-set ckpt_east 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq $hist_sram} {
+    if {[[$inst getMaster] getName] eq $hist_sram} {
         set hist_box [$inst getBBox]
-    } elseif {$master eq $ckpt_sram} {
-        set ckpt_east [expr {max($ckpt_east, [[$inst getBBox] xMax])}]
     }
 }
 lassign $sram_halo halo_pins halo_south halo_far halo_north
-set band_west [expr {[ord::dbu_to_microns $ckpt_east] + $halo_pins}]
-set band_east [expr {[ord::dbu_to_microns [$hist_box xMax]] + $halo_pins + $sram_band_reach}]
-set bands [list \
-    [create_blockage -max_density $sram_band_density -region [list \
-        $band_west [ord::dbu_to_microns [$core yMin]] \
-        $band_east [expr {[ord::dbu_to_microns [$hist_box yMin]] - $halo_south}]]] \
-    [create_blockage -max_density $sram_band_density -region [list \
-        $band_west [expr {[ord::dbu_to_microns [$hist_box yMax]] + $halo_north}] \
-        $band_east [ord::dbu_to_microns [$core yMax]]]]]
 lassign $sram_corner corner_width corner_height
 set hist_east  [expr {[ord::dbu_to_microns [$hist_box xMax]] + $halo_pins}]
 set hist_south [expr {[ord::dbu_to_microns [$hist_box yMin]] - $halo_south}]
 set hist_north [expr {[ord::dbu_to_microns [$hist_box yMax]] + $halo_north}]
-lappend bands \
+set corners [list \
     [create_blockage -region [list \
         [expr {$hist_east - $corner_width}] [expr {$hist_south - $corner_height}] \
         $hist_east $hist_south]] \
     [create_blockage -region [list \
         [expr {$hist_east - $corner_width}] $hist_north \
-        $hist_east [expr {$hist_north + $corner_height}]]]
+        $hist_east [expr {$hist_north + $corner_height}]]]]
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-foreach band $bands {
-    odb::dbBlockage_destroy $band
+foreach corner $corners {
+    odb::dbBlockage_destroy $corner
 }
 
 # ----------------------------------------------------------------------------

@@ -92,12 +92,6 @@ set ckpt_channel    6.48
 # broke M4 spacing.
 set ckpt_gap        0.096
 
-# Highest cell density (percent) in the bands south and north of the
-# history SRAM, which carry the checkpoint buses, and how far the bands
-# reach east of its pins, where its read data fans out
-set sram_band_density 50
-set sram_band_reach   8.64
-
 # Corners south and north of the history SRAM's pin side, which global
 # placement leaves empty (width, height), because its read data turns
 # there. With cells in them the global route overflowed by a track on a
