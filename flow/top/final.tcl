@@ -49,9 +49,11 @@ detailed_placement
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage_timing routed
 
+# The repair keeps the placement's margin in hand: sign-off read the paths
+# from the slices to the strips 30 to 40 ps worse than this extraction.
 repair_routed_timing \
     -rounds       $eco_rounds \
-    -setup_margin 0 \
+    -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $rules]
 report_stage_timing repaired

@@ -73,10 +73,10 @@ foreach net [[ord::get_db_block] getNets] {
 set_net_routing -layers $long_layers [get_nets $long_nets]
 puts "place: [llength $long_nets] nets over $long_net_span um on $long_layers"
 
-# The resets run from their pins to synchronizers in both strips, within
-# the 833 ps of their maximum delay. On the lower layers their repeater
-# chain missed it by 4 ps at sign-off.
-set_net_routing -layers $long_layers [get_nets {rst_n hresetn}]
+# The core reset runs from its pin to synchronizers in both strips, within
+# the 833 ps of its maximum delay. On the lower layers its repeater chain
+# missed it by 4 ps at sign-off.
+set_net_routing -layers $long_layers [get_nets rst_n]
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
