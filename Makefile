@@ -359,9 +359,11 @@ scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 slvt-share: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)
 	python3 scripts/slvt_share.py --slice $(SCAN_SLICE_NETLIST) --top $(SCAN_TOP_NETLIST)
 
-# Floorplan figures of a stage's layout, the final one unless SLICE_STAGE
-# or TOP_STAGE names another
-SLICE_STAGE := final
+# Floorplan figures of a stage's layout, the placed one unless SLICE_STAGE
+# or TOP_STAGE names another. The slice's bars (density east of the history
+# SRAM, chains traced flop to flop) hold for placement, before the tree and
+# hold repair add cells and hold cells join the chains.
+SLICE_STAGE := place
 
 utilization-slice: $(SLICE_DIR)/$(SLICE_STAGE).odb
 	$(call logged,CHECK_LAYOUT=$< $(PNR) flow/check_floorplan.tcl,$(SLICE_DIR)/check_floorplan.$(SLICE_STAGE).log)

@@ -289,10 +289,11 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            set layer [$shape getTechLayer]
-            if {[$layer getRoutingLevel] > $top_level} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
                 lappend above [$layer getName]
             }
         }

@@ -42,7 +42,7 @@ step scan-slice    make scan-sim-slice
 step scan-top      make scan-sim-top
 step xcheck        make xcheck
 step slvt-share    make slvt-share
-step util-slice    make utilization-slice SLICE_STAGE=final
+step util-slice    make utilization-slice
 step util-top      make utilization-top TOP_STAGE=final
 step idle-power    make power-idle
 step flat-timing   make flat-timing-layout

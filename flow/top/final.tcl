@@ -49,11 +49,9 @@ detailed_placement
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage_timing routed
 
-# The repair keeps the placement's margin in hand: sign-off read the paths
-# from the slices to the strips 30 to 40 ps worse than this extraction.
 repair_routed_timing \
     -rounds       $eco_rounds \
-    -setup_margin $setup_margin \
+    -setup_margin $eco_setup_margin \
     -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $rules]
 report_stage_timing repaired

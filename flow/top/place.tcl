@@ -49,6 +49,16 @@ set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
 set long_nets {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+
+    # Constants stay low: on M5 to M7 a tie cell's long wire broke the slew
+    # limit at the reset synchronizers and the slices' number pins.
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {$tied} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $long_net_fanout + 1} continue
     set heights {}
     set bus     0

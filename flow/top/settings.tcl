@@ -200,6 +200,11 @@ foreach flavor {R L SL} {
 }
 set eco_rounds        3
 
+# Setup slack (ps) that the routed repair aims for. Sign-off read the paths
+# from the slices to the strips 27 to 40 ps worse than the flow's own
+# extraction, so the repair keeps that much in hand.
+set eco_setup_margin  60
+
 # Buffers for ports that meet logic, and the ports left without one
 set port_buffer_in    BUFx2_ASAP7_75t_R
 set port_buffer_out   BUFx4_ASAP7_75t_R
