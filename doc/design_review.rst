@@ -107,7 +107,7 @@ yet.
        chains over the slice columns on M6 and M7, and the result bus merges
        row by row with its trunks on M6 and M7.
      - R05, the top's first global route with no overflow, with its
-       congestion map
+       congestion map; the routed top has no router violation (R10)
    * - 11
      - With 56% taken over the whole core less the macros, the region east
        of the history SRAM, where most cells land, ran at about 71%.
@@ -117,7 +117,7 @@ yet.
        floorplan check also measures the density east of the history SRAM,
        with a limit of 68%.
      - R02 measured 65.5% east of the history SRAM, and the check passed
-       again at 144 (R04)
+       again at 144 (R04) and on the routed slice at 66.0% (R09, R12)
    * - 12
      - The slice's supply pins on M6 took the layer that the top needs over
        the slices, and the top's grid ran to M9, which a block inside a core
@@ -127,7 +127,9 @@ yet.
        grid is on M6 and M7 with its pins on the M7 straps, fed where the
        core's M8 straps cross them every 21.6 um (specification, section
        13).
-     - sign-off ir at both levels with the stated feed points (planned)
+     - sign-off ir at both levels: the slice drops 0.69% from its M5 pins
+       (R12); the top, fed at 396 points a rail, drops 3.92% against
+       2% (R11, R12), which is open
    * - 13
      - In the late change a keep flush on a checkpointed branch that writes
        no register walks from the next checkpoint, although the state after
@@ -152,8 +154,10 @@ yet.
      - minor
      - The SRAM clock pins are tapped about 30 ps ahead of the register
        leaves.
-     - runs/ record of fast-corner hold at the slice after the clock tree,
-       with the hold buffer count (planned)
+     - R09: the SRAM clock pins lead the registers by 22 to 32 ps, and the
+       routed slice holds 871 hold cells (379 HB4, 357 HB1, 85 HB3, 42
+       HB2, 8 BUFx2), most of them behind the input ports, whose budget
+       counts from the mean clock arrival; fast-corner hold +6.4 ps (R12)
 
 2  Second review
 ================
@@ -208,10 +212,11 @@ below, lettered to keep them apart from the first review.
      - The top's analysis must carry each slice's own power, its full-load
        standard-cell power plus 14 mW of SRAM current. The sign-off command
        takes a hardened block's power from the block's own sign-off run by
-       default, and that run includes the slice's SRAM currents. An explicit
-       entry and a project check that fails when it is missing are not
-       built yet.
-     - sign-off ir at the top (planned)
+       default, and that run includes the slice's SRAM currents (41.76 mW a
+       slice in R12, of which 37.57 mW is macro power). An explicit entry
+       and a project check that fails when it is missing are not built.
+     - sign-off ir at the top, which counts each slice with its own run's
+       power (R11, R12)
    * - E
      - The first AHB write after a fabric reset completes its address phase
        while the synchronized reset still holds the slave, so it can be

@@ -492,16 +492,16 @@ synthesized area. The die height, 99.36 um, is a multiple of 2.16 um, the
 common period of the rows and the M2 to M5 tracks, so that mirrored copies
 land on the same tracks. The slice as built is given below.
 
-=====================  ====================  ====================
-Figure                 128 (R02)             144 (R04)
-=====================  ====================  ====================
-Die (um)               77.3 x 99.4           83.808 x 99.36
-Synthesized area       2,593 um²             2,948 um²
-Placeable area         4,658 um²             5,288 um²
-Starting utilization   55.7%                 55.8%
-Signal pins            836                   897
-Scan chains            4 x 585               4 x 680 or 681
-=====================  ====================  ====================
+=====================  ==================  ==================  ==================
+Figure                 128 (R02)           144 (R04)           144 (R12)
+=====================  ==================  ==================  ==================
+Die (um)               77.3 x 99.4         83.808 x 99.36      85.104 x 99.36
+Synthesized area       2,593 um²           2,948 um²           2,962 um²
+Placeable area         4,658 um²           5,288 um²           5,309 um²
+Starting utilization   55.7%               55.8%               55.8%
+Signal pins            836                 897                 897
+Scan chains            4 x 585             4 x 680 or 681      4 x 680 or 681
+=====================  ==================  ==================  ==================
 
 The elements are placed as below, in the slice's own orientation with the
 spine edge to the east.
@@ -529,13 +529,17 @@ Spare gates (68)              along the history SRAM's east      n/a
 Mirroring turns the pins of every SRAM to the east. The history SRAM hides
 part of each bank's pin edge, and those wires turn north or south in the
 channel, which must be at least 6 um wide. The channel holds rails but no
-cells. Each SRAM has a halo of 2.16 um on its pin side and 1.08 um on the
-other sides.
+cells. Each SRAM has a halo of 3.24 um on its pin side and 1.08 um on the
+other sides. The history SRAM has a pin on every M4 track of its east edge,
+and with 2.16 um the global route overflowed at its south-east corner (R09).
+The checkpoint SRAMs of a bank stand 96 nm apart, for M4 spacing between
+their edge shapes.
 
 Most cells land east of the history SRAM. At this width that region is
 about 60% of the placeable area, so its density runs above the 56% of the
 whole. The floorplan check fails it above 68%. The placed density there was
-65.5% at 128 (R02), and the check passed again at 144 (R04).
+65.5% at 128 (R02), and the check passed again at 144 (R04) and on the
+final layout's placement at 66.0% (R12).
 
 Signals route on M2 to M5. The supply grid has follow-pin rails on M1 and M2
 and pairs of M5 straps, 0.12 um wide at a pitch of 5.4 um, which are also the
@@ -560,7 +564,8 @@ Each operation's sources stand beside the tags that answer them.
 The top's own logic is I-shaped, a north strip and a south strip joined by
 the spine, with a column of four slices on each side of the spine. Slices 0
 to 3 form the west column and slices 4 to 7 the east column, which is
-mirrored (MY). The top as built is 187.92 um wide and 477.36 um tall (R05).
+mirrored (MY). The top as built is 190.512 um wide and 477.36 um tall (R12,
+187.92 um in R05 on the narrower slice).
 The width is two slice columns and a spine of 20.3 um. The height is four
 slices, three channels of 6.48 um and the two strips. Slice origins step by
 2.16 um, so that the slices' edge pins land on the top's tracks in both
@@ -569,12 +574,12 @@ orientations.
 ==============  ========================  =============================================
 Region          Size (um)                 Contents
 ==============  ========================  =============================================
-North strip     187.92 x 21.6             decode pins, D0, D1 (``u_group_in``)
-Slice columns   83.808 x 416.88, two      slices 0 to 3 west, 4 to 7 east (MY), with
+North strip     190.512 x 21.6            decode pins, D0, D1 (``u_group_in``)
+Slice columns   85.104 x 416.88, two      slices 0 to 3 west, 4 to 7 east (MY), with
                                           channels of 6.48 um between rows
 Spine           20.3 x 416.88             row OR gates and repeaters of the result
                                           bus
-South strip     187.92 x 38.88            dispatch and ROB pins, ``u_ckpt_alloc``,
+South strip     190.512 x 38.88           dispatch and ROB pins, ``u_ckpt_alloc``,
                                           ``u_flush_ctl``, ``u_dependency``,
                                           ``u_merge``, ``u_release``, and at its east
                                           end ``u_csr`` and ``u_counters`` with the

@@ -2,9 +2,9 @@
 .. r11_first_signoff.rst  First whole sign-off runs of both levels
 .. ============================================================================
 
-==========================================
+=============================================
 R11  First whole sign-off runs of both levels
-==========================================
+=============================================
 
 Both levels were signed off whole for the first time on their first routed
 layouts (commit ``74666fe``, ``signoff run signoff/LEVEL.toml -j 6``). Each

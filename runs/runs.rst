@@ -7,9 +7,11 @@ Runs
 ====
 
 Every run that decided something is listed below with the stage it reached.
-Timing is at the slow corner with ideal clocks, since no clock tree has been
-built yet. Overflow is that of global routing, and the DRC count is the
-router's. Area is the synthesized standard-cell area.
+Setup is at the slow corner and hold at the fast one, with ideal clocks up
+to placement and propagated clocks from the clock tree on. Routed figures
+are the flow's own up to R10 and the sign-off command's from R11 on.
+Overflow is that of global routing, and the DRC count is the router's. Area
+is the synthesized standard-cell area.
 
 .. table:: Runs
 
@@ -25,9 +27,17 @@ router's. Area is the synthesized standard-cell area.
    R05    rat_top    groute     -5.0         -16.6       n/a        0           n/a    n/a
    R07    rat_top    placement  +50.9        0           +14.5      n/a         n/a    n/a
    R07    rat_top    groute     -7.5         -10.2       n/a        0           n/a    n/a
+   R09    rat_slice  cts        -122.6       n/a         n/a        n/a         n/a    2,948
+   R09    rat_slice  routed     -20.4        -94.6       +5.8       0           0      2,948
+   R10    rat_top    routed     +2.1         0           +5.4       0           0      n/a
+   R11    rat_slice  sign-off   -23.8        -41.8       +6.4       0           0      2,948
+   R11    rat_top    sign-off   -37.5        -1,068      +3.7       0           0      n/a
+   R12    rat_slice  sign-off   +8.4         0           +6.4       0           0      2,962
+   R12    rat_top    sign-off   -38.9        -1,369      +4.2       0           0      n/a
    =====  =========  =========  ===========  ==========  =========  ==========  =====  ===========
 
-The records are ``r01_first_synthesis.rst`` to ``r08_mutants.rst``.
+The records are ``r01_first_synthesis.rst`` to ``r12_signoff.rst``. R09's
+clock-tree row is its first tree, with the SRAM clocks on a shared tap.
 Synthesis slack is the tool's figure with ideal clocks and wires by fan-out.
 R03's overflow is that of a trial global route, before the broadcast was
 moved over the slice columns.
