@@ -246,6 +246,12 @@ route-top:     $(TOP_DIR)/route.odb
 final-top:     $(TOP_DIR)/final.odb
 gds-top:       $(TOP_DIR)/rat_top.gds
 
+# Placement density map of the slice, in bins of 2.16 um
+.PHONY: density-map-slice
+density-map-slice: $(SLICE_DIR)/place.odb flow/slice/density_map.py
+	python3 flow/slice/density_map.py --def $(SLICE_DIR)/place.def \
+	    --lef $(CELL_LEFS) --png $(SLICE_DIR)/place_density.png
+
 .PHONY: image-top
 image-top: $(TOP_DIR)/final.odb
 	TOP_DEF=$(TOP_DIR)/final.def TOP_IMAGE=$(TOP_DIR)/final.png QT_QPA_PLATFORM=offscreen \

@@ -117,7 +117,8 @@ yet.
        floorplan check also measures the density east of the history SRAM,
        with a limit of 68%.
      - R02 measured 65.5% east of the history SRAM, and the check passed
-       again at 144 (R04) and on the routed slice at 66.0% (R09, R12)
+       again at 144 (R04) and on the final slice's placement at 66.0% (R12),
+       with its density map (R13)
    * - 12
      - The slice's supply pins on M6 took the layer that the top needs over
        the slices, and the top's grid ran to M9, which a block inside a core

@@ -36,7 +36,7 @@ is the synthesized standard-cell area.
    R12    rat_top    sign-off   -38.9        -1,369      +4.2       0           0      n/a
    =====  =========  =========  ===========  ==========  =========  ==========  =====  ===========
 
-The records are ``r01_first_synthesis.rst`` to ``r12_signoff.rst``. R09's
+The records are ``r01_first_synthesis.rst`` to ``r13_make_signoff.rst``. R09's
 clock-tree row is its first tree, with the SRAM clocks on a shared tap.
 Synthesis slack is the tool's figure with ideal clocks and wires by fan-out.
 R03's overflow is that of a trial global route, before the broadcast was
