@@ -45,4 +45,5 @@ The slice's placement density map, in bins of 2.16 um, is
 ``runs/pictures/rat_slice_place_density.png`` (``make density-map-slice``,
 design review finding 11): 547 of its bins are above 68%, spread east of
 the history SRAM and along the spine edge, while the region as a whole
-reads 66.0%.
+reads 66.0%. The map's script stops on a DEF cut short (no components
+section) and on a cell whose LEF was not given, each seen once.
