@@ -29,3 +29,8 @@ top_layer = "M5"
 [power]
 macro_mw.fakeram_32x46   = 1.5
 macro_mw.fakeram7_64x256 = 5.0
+
+# Outline at 56% starting utilization, frozen at RTL freeze (85.104 x 99.36 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 8456

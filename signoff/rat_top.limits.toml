@@ -81,3 +81,9 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_ops_per_kcycle"
 min    = 10000
+
+# Outline of eight slices, channels, spine and strips, frozen at RTL freeze
+# (190.512 x 477.36 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 90943
