@@ -1,0 +1,338 @@
+.. ============================================================================
+.. integration.rst  Placing Hollandite-RAT in the core
+.. ============================================================================
+
+==================================
+Hollandite-RAT integration notes
+==================================
+
+1  Block
+========
+
+Hollandite-RAT is placed in the core as one hard block, ``rat_top``. It holds
+eight copies of the hardened slice ``rat_slice`` and the top's own logic, and
+it is built for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). Its ports and
+registers are given in the interface specification and its floorplan and
+budgets in the specification. The slice's views are handed off as well, for
+flat timing of both levels and for work on the block itself.
+
+The slice is signed off. The top is not, and section 9 lists what is open.
+Figures below name the run record that made them (R12 is the whole sign-off
+of both levels, R13 the rebuild from a clean checkout). Outline, pins and
+supply straps were read from the base revision's LEF abstracts by
+``scripts/block_pins.py``, which ``make handoff-base`` runs.
+
+2  Outline and pins
+===================
+
+2.1  Outline
+------------
+
+The outlines of both levels are given below, with the origin at the lower
+left corner. The top routes signals on M2 to M7 and its abstract blocks M1 to
+M7 over the whole die, so the core may route over the block on M8 and above
+only.
+
+=============  ===================  ==============  ===============  =============
+Level          Outline (um)         Area (um²)      Signal layers    Supply pins
+=============  ===================  ==============  ===============  =============
+``rat_top``    190.512 x 477.36     90,942.8        M2 to M7         M7 straps
+``rat_slice``  85.104 x 99.36       8,455.9         M2 to M5         M5 straps
+=============  ===================  ==============  ===============  =============
+
+2.2  Pin sides
+--------------
+
+The top's signal pins are on three edges, as listed below. The west edge has
+no pin. Pins stand at least four routing tracks apart. ``clk`` sits at
+x = 100.128 um and ``rst_n`` at x = 94.752 um, near the middle of the south
+edge. The east pins lie between y = 2.0 um and 36.8 um, beside the fabric
+logic in the south strip.
+
+=======  =================================================  =====  =====
+Edge     Ports                                              Pins   Layer
+=======  =================================================  =====  =====
+North    ``dec_``                                           342    M5
+South    ``dsp_`` (578), ``rob_`` (140), ``scan_in``,       795    M5
+         ``scan_out`` (74), ``scan_en``, clk, ``rst_n``
+East     ``ahb_`` (82), hclk, ``hresetn``                   84     M4
+=======  =================================================  =====  =====
+
+Every slice pin is on the slice's east edge, 312 on M2 and 585 on M4. In the
+top the east column of slices is mirrored (MY), so that every slice faces the
+spine with its pins.
+
+3  Clocks and resets
+====================
+
+3.1  Clocks
+-----------
+
+The block has the two clocks below. It divides and generates none, and both
+clocks must arrive at full rate. Uncertainty is 25 ps for setup and 8 ps for
+hold in both modes.
+
+=======  ======  ===========================  ==========  =========================
+Clock    Port    Functional mode              Scan shift  Inside the block
+=======  ======  ===========================  ==========  =========================
+Core     clk     0.8333 ns                    10 ns       both levels, 533.3 ps
+                                                          insertion, 49.6 ps skew
+Fabric   hclk    2.5 ns, asynchronous to clk  10 ns       top only, 120.7 ps
+                                                          insertion, 2.7 ps skew
+=======  ======  ===========================  ==========  =========================
+
+Insertion and skew were measured flat across both levels at the slow corner
+(R12), against limits of 650 ps and 120 ps. The top's timing views carry the
+insertion of each clock as its clock tree path at each corner, so that the
+core's tree can balance the block's registers against its own.
+
+3.2  Resets
+-----------
+
+Both resets are active low, asserted asynchronously and released through
+two-stage synchronizers inside the block. ``rst_n`` may therefore be released
+at any time. ``hresetn`` is released synchronously to hclk, as AHB-Lite
+requires, and passes a synchronizer as well. The constraints bound the path
+from each reset pin to its synchronizers by one period of its clock, with no
+hold check.
+
+=========  ======  ==============  ==============================================
+Reset      Clock   Path bound      Release
+=========  ======  ==============  ==============================================
+``rst_n``  clk     833.3 ps        The core domain is in reset up to the third
+                                   clk edge after ``rst_n`` rises.
+                                   ``dec_ready`` and ``rob_flush_ready`` are
+                                   high from the fifth edge.
+hresetn    hclk    2.5 ns          The manager must drive IDLE transfers while
+                                   ``hresetn`` is low. A transfer may start in
+                                   the first hclk cycle after it rises.
+=========  ======  ==============  ==============================================
+
+Each reset acts on its own domain alone. What the other domain sees during
+it, and the outcome of the first access after it, are given in the interface
+specification, sections 2.1 and 2.2.
+
+4  Port budgets
+===============
+
+The port budgets are the specification's. An input delay is the part of the
+cycle that the core's logic may take before a block input, and an output
+delay the part that it needs after a block output. Both count from the mean
+clock arrival at the block's registers, with every input driven by
+``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF.
+
+===========  =====  ========  =========  ==========  ============
+Interface    Clock  Edge      Input      Output      Shift, both
+===========  =====  ========  =========  ==========  ============
+``dec_``     clk    north     330 ps     375 ps      3.0 ns
+``dsp_``     clk    south     330 ps     375 ps      3.0 ns
+``rob_``     clk    south     420 ps     375 ps      3.0 ns
+``ahb_``     hclk   east      1.0 ns     1.0 ns      3.0 ns
+``scan_``    both   south     n/a        n/a         3.0 ns
+===========  =====  ========  =========  ==========  ============
+
+In functional mode the scan ports carry nothing, and the specification
+gives them no budget. The constraints give each a 100 ps outside delay on
+the clock of its chain, so that it stays timed. The hand-off SDC of each
+mode states these budgets against the register clock pin nearest the mean
+arrival, as found on the final layout at the slow corner.
+
+Three kinds of input have no arc in the timing views: ``scan_en``, which is
+held low by case analysis in functional mode, ``ahb_trans[0]``, because the
+slave serves SEQ and NONSEQ alike, and ``ahb_wdata`` above bit 1, because
+the writable register fields are bits 1 and 0.
+
+5  Power
+========
+
+The top's supply pins are vertical M7 straps over the whole height of the
+block, listed below. The block owns no layer above M7, and the drop above M7
+belongs to the core's budget.
+
+=====  =====  ======  ==========  ==========
+Net    Layer  Straps  Width       Pitch
+=====  =====  ======  ==========  ==========
+VDD    M7     18      0.544 um    10.88 um
+VSS    M7     18      0.544 um    10.88 um
+=====  =====  ======  ==========  ==========
+
+The core's grid must cross the M7 straps of each rail with an M8 strap at
+least every 21.6 um, because the block's drop analysis takes a feed point at
+each such crossing (22 rows of 18 straps, 396 points a rail). The drop along
+an M7 strap between two feed points grows with the square of their distance
+(specification, section 13).
+
+The block takes 354.0 mW on the workload (R12), that is about 0.51 A on each
+rail at 0.70 V, or 1.3 mA for each feed point on average. Each slice takes
+41.76 mW of it (R12).
+
+The specification limits the static drop to 3% per rail and shares it
+between the levels, because their drops add. Sign-off states the drop as a
+share of 0.70 V (27.5 mV is 3.92%). The measured drops are below.
+
+==============  ==============  ============================  ======
+Part            Share of 3%     Measured                      Run
+==============  ==============  ============================  ======
+Slice           1%              0.69% (4.9 mV) at its M5      R12
+                                pins
+Top             2%              3.92% (27.5 mV) at            R12
+                                ``u_slice2``, open
+Above M7        core's budget   not analysed, feed points     n/a
+                                taken as ideal
+==============  ==============  ============================  ======
+
+6  Test
+=======
+
+Every register but the reset synchronizers is a scan flop with a synchronous
+reset. There are 37 chains. ``scan_en`` high selects shift and opens every
+clock gate, and both clocks shift at 10 ns. There is no separate capture
+mode: with ``scan_en`` low the functional constraints apply.
+
+=========  ============================  ======  ===============  ======
+Chains     Flops                         Clock   Flops a chain    Run
+=========  ============================  ======  ===============  ======
+0 to 31    four through each slice       clk     680 or 681       R12
+           (4k to 4k + 3 in slice k)
+32 to 35   the top's core-domain flops   clk     at most 1,011    R12
+36         the top's fabric flops        hclk    66               layout
+=========  ============================  ======  ===============  ======
+
+Every chain inverts, because the scan flop has only an inverting output, and
+no chain ends on the first stage of a synchronizer. A shift through every
+chain was simulated on the final netlists, with both clocks running and with
+each clock alone, and each chain returned its pattern after exactly its
+length (R12, R13). The length of chain 36 is read from the layout's chain
+list.
+
+7  Revisions
+============
+
+Two revisions are handed off. The base revision is the frozen design. The ECO
+revision adds the keep flush of the specification, section 15, by an ECO on
+the base's databases. It may add, resize or move at most 150 cells in each
+slice and 40 at the top, by up to 10 um, and keeps the macros, clock tree and
+grid, so its outline, pins and supply straps are those of the base. Its sign-off
+names are ``rat_slice_eco`` and ``rat_top_eco``, with the same limits
+(specification, section 2).
+
+The keep bit (``rob_flush_keep``) is present in both revisions. The table
+below gives what a flush at group G, slot s does with it.
+
+==========  ========================  ================================  ===========
+Revision    Flush                     State after the restore           Slot limit
+                                                                        of G
+==========  ========================  ================================  ===========
+Base        ordinary                  just before operation (G, s)      s
+Base        keep                      same as an ordinary flush         s
+ECO         ordinary                  just before operation (G, s)      s
+ECO         keep                      just after (G, s), whose rename   s + 1
+                                      is kept
+==========  ========================  ================================  ===========
+
+In the base revision the flushing operation of a keep flush is discarded
+like every later one. The core must present it again through decode, and its
+prior tag is not released when G retires, because the restore maps that tag
+again. In the ECO revision the operation survives, and the ROB releases its
+prior tag when G retires, as for any other retired operation.
+
+A keep flush in the ECO revision chooses the oldest checkpoint strictly
+after (G, s). On a checkpointed branch it therefore walks from the next
+checkpoint instead of restoring in one read, within the same limit of
+6 cycles plus one per group walked.
+
+8  Hand-off views
+=================
+
+8.1  Files
+----------
+
+``make handoff`` writes the views of both revisions, ``make handoff-base`` or
+``make handoff-eco`` those of one. Each revision gets a folder under
+``build/handoff/`` with one folder for each level, holding the files below,
+and a list of every file with its SHA-256 checksum and size
+(``manifest.txt``).
+
+======================  ======================================================
+File                    Content
+======================  ======================================================
+``LEVEL.gds``           Layout. The top's contains the slices. The SRAM
+                        macros are empty cells, because the kit's SRAMs have
+                        no layout.
+``LEVEL.lef``           Abstract with the pins and supply straps, and every
+                        layer in use blocked over the die
+``LEVEL_CORNER.lib``    Timing model of one corner in functional mode
+``LEVEL.v``             Netlist as routed, without fill, decap and tap cells
+``LEVEL_CORNER.spef``   Parasitics extracted from the final layout
+``LEVEL.MODE.sdc``      Constraints of one mode (func, shift), written out
+                        from the final layout
+======================  ======================================================
+
+The three corners are listed below. SRAM timing has only the typical view in
+every corner, derated by 10%, so figures that rest on it are estimates.
+
+=========  =============================  ==============
+Corner     Cells                          SRAMs
+=========  =============================  ==============
+slow       SS, 0.63 V, 100 C              typical view
+typical    TT, 0.70 V, 25 C               typical view
+fast       FF, 0.77 V, 0 C                typical view
+=========  =============================  ==============
+
+Each timing model is written in a session that loads only its own corner,
+because with several corners loaded the fast model would take the slow
+clock-to-output and hide hold misses at the next level. The models are
+written from a copy of the functional constraints without
+``set_driving_cell``, whose delay would otherwise be counted into every arc.
+The top's models are built on the slice's models of the same revision.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are the same extraction and have the same checksum. Sign-off extracts with
+the same single set.
+
+8.2  Accuracy against flat timing
+---------------------------------
+
+The top timed through the slice's models was compared with flat timing of
+both levels' netlists and parasitics (R12). The comparison is below.
+
+=================================  ===============  ==========  ======
+Figure                             Through models   Flat        Run
+=================================  ===============  ==========  ======
+Setup slack, func, slow corner     -38.9 ps         -11.1 ps    R12
+Hold slack, worst corner           +4.2 ps (top),   +1.4 ps     R12
+                                   +6.4 ps (slice)
+=================================  ===============  ==========  ======
+
+For setup the models are pessimistic by 27.8 ps on the slices' result paths,
+because a model keeps the slice's output stage at its worst load. For hold
+they are optimistic: the worst hold slack read flat is 2.8 ps below the
+top's own and 5.0 ps below the slice's. A user of the models should keep at
+least 5 ps of hold margin at the block's ports.
+
+The top's own models have not been compared with flat timing. They leave out
+the path exceptions that name inner pins (``-to`` or ``-through``), which in
+the top are the bounds of its clock-domain crossings. The models cover
+functional mode only. Timing in scan shift needs the netlists, the SPEF and
+the shift constraints.
+
+9  Not signed off
+=================
+
+The slice passes its whole sign-off (SIGNOFF PASS, R12). The following are
+open:
+
+* The top misses setup by 38.9 ps at the slow corner on the slices' result
+  path down the spine to the merge registers (105 endpoints), and flat timing
+  misses by 11.1 ps on the same paths (R12, R13).
+* The top's static drop is 3.92% (27.5 mV) against its 2% share, so the
+  block's drop exceeds the 3% of the specification (R12).
+* The top's drop analysis counts each slice at its own run's power
+  (41.76 mW). The explicit slice power of the specification, section 13, is
+  not yet used.
+* The ECO revision has no run record yet, and its views are made only once
+  its final databases exist.
+* The SPEF files are the flow's own extraction, since sign-off keeps none.
+* DRC passed with 12,214 markers in the slice and 119,917 in the top, in the
+  rules that stock blocks also break, which sign-off does not judge (R12).
+  The kit has no antenna rules, so antennas are not checked.
