@@ -44,6 +44,9 @@ set_extraction_rules_file $rules
 # left bare get one here, and the repair below routes them.
 set port_buffers [buffer_bare_ports $port_buffer_in $port_buffer_out $port_buffer_skip]
 puts "final: $port_buffers port buffers added"
+set port_splits [split_port_loads $port_split_cell]
+puts "final: $port_splits output ports split from the loads inside the slice"
+global_connect
 detailed_placement
 
 extract_parasitics -for_timing -ext_model_file $rules

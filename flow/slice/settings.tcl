@@ -222,4 +222,8 @@ set eco_rounds      3
 # so they get a strong buffer.
 set port_buffer_in    BUFx2_ASAP7_75t_R
 set port_buffer_out   BUFx6f_ASAP7_75t_R
+
+# Loads inside the slice on an output port's net move to a buffer of their
+# own, so that the port buffer drives the spine's wire alone
+set port_split_cell   BUFx2_ASAP7_75t_R
 set port_buffer_skip  {clk hclk scan_en slice_id*}
