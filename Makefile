@@ -329,6 +329,24 @@ flat-timing:
 	done; \
 	exit $$status
 
+# The slices' timing model against flat timing on the paths from the
+# slices to the merge, endpoint by endpoint, on the sign-off netlists and
+# slow-corner parasitics
+VIEW_DIR    := $(BUILD)/views
+VIEW_INPUTS := FLAT_SLICE_NETLIST=$(BUILD)/signoff/rat_slice/layout/final.v \
+    FLAT_TOP_NETLIST=$(BUILD)/signoff/rat_top/layout/final.v \
+    FLAT_SLICE_SPEF=$(BUILD)/signoff/rat_slice/parasitics/SS.spef \
+    FLAT_TOP_SPEF=$(BUILD)/signoff/rat_top/parasitics/SS.spef SLICE_LIB_VIEW=$(SLICE_LIB_SLOW)
+
+.PHONY: view-accuracy
+view-accuracy:
+	@mkdir -p $(VIEW_DIR)
+	$(call logged,env $(VIEW_INPUTS) VIEW_TIMING=model VIEW_OUT=$(VIEW_DIR)/model.tsv \
+	    $(PNR) flow/flat/view_paths.tcl,$(VIEW_DIR)/model.log)
+	$(call logged,env $(VIEW_INPUTS) VIEW_TIMING=flat VIEW_OUT=$(VIEW_DIR)/flat.tsv \
+	    $(PNR) flow/flat/view_paths.tcl,$(VIEW_DIR)/flat.log)
+	python3 scripts/view_accuracy.py --model $(VIEW_DIR)/model.tsv --flat $(VIEW_DIR)/flat.tsv
+
 # Netlists and extracted parasitics of the final layouts, written by the
 # layout tool, for the power and the flat timing before sign-off has run
 flat-layout: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb

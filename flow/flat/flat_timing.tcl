@@ -8,8 +8,9 @@ set corner        [setting FLAT_CORNER slow]
 set mode          [setting FLAT_MODE func]
 set slice_netlist [setting FLAT_SLICE_NETLIST build/signoff/rat_slice/layout/final.v]
 set top_netlist   [setting FLAT_TOP_NETLIST   build/signoff/rat_top/layout/final.v]
-set slice_spef    [setting FLAT_SLICE_SPEF    build/signoff/rat_slice/parasitics/$corner.spef]
-set top_spef      [setting FLAT_TOP_SPEF      build/signoff/rat_top/parasitics/$corner.spef]
+set cell_corner   [dict get {slow SS fast FF} $corner]
+set slice_spef    [setting FLAT_SLICE_SPEF    build/signoff/rat_slice/parasitics/$cell_corner.spef]
+set top_spef      [setting FLAT_TOP_SPEF      build/signoff/rat_top/parasitics/$cell_corner.spef]
 set reports       [setting FLAT_REPORTS       build/power/flat/reports]
 set ::clock_tree_built [setting CLOCK_TREE_BUILT 1]
 file mkdir $reports
@@ -29,7 +30,6 @@ foreach file [list $slice_netlist $top_netlist $slice_spef $top_spef constraints
 # ----------------------------------------------------------------------------
 
 # The SRAMs have a typical view only, which the constraints derate.
-set cell_corner [dict get {slow SS fast FF} $corner]
 foreach lib [concat [cell_libs $cell_corner] $sram_libs] {
     read_liberty $lib
 }
