@@ -155,22 +155,22 @@ register.
      - Full ten-operation groups with dependencies and branches for 1,000 cycles with decode always valid, then 1,100 idle cycles
      - Throughput goal, power windows
    * - ``+test=review_walk``
-     - Flushes before a checkpointed branch in the same group and in an older one, repeated destinations cut between writes, a second and third flush into a cut group, a flush at slot 0 and the retire of the emptied group, a retire of a cut group in the cycle of a younger flush, a 40-group walk with STATUS read during it, walk-heavy traffic
+     - Flushes before a checkpointed branch in the same group and in an older one, repeated destinations cut between writes, a second and third flush into a cut group, a flush at slot 0 and the retire of the emptied group, a retire of a cut group in the cycle of a younger flush, a 40-group walk with STATUS read during it, walks of eight rows in which one slice 0 entry is written at slots 0 and 5 or at all ten slots (each entry in one row of a walk, so that no older row covers the undo of a younger one), walk-heavy traffic
      - 1, 4, and 13 as far as this revision goes (a keep flush acts as an ordinary flush)
    * - ``+test=review_flush``
      - Decode held valid through flushes, groups whose first slot is a branch, flushes on the group being presented
      - 2, 5
    * - ``+test=review_ckpt``
-     - Retires held until the checkpoint ring is full, branch flushes that must not walk, every checkpoint number used at least three times, three-branch groups, BRANCH_ERR and its clear, a three-branch group accepted the edge before a flush (launched, so it sets BRANCH_ERR) and one accepted at the flush edge (discarded, so it does not), the oldest group retired at the edge after a flush on or before its own checkpoint, and a group cut once and then retired in the cycle of a second flush into it, on or before the checkpoint that the cut left, so that the retire frees the chosen checkpoint while the flush cuts the ring back to it
+     - Retires held until the checkpoint ring is full, branch flushes that must not walk, every checkpoint number used at least three times, three-branch groups, BRANCH_ERR and its clear, a three-branch group accepted the edge before a flush (launched, so it sets BRANCH_ERR) and one accepted at the flush edge (discarded, so it does not), the oldest group retired at the edge after a flush on or before its own checkpoint, and a group cut once and then retired in the cycle of a second flush into it, on or before the checkpoint that the cut left, so that the retire frees the chosen checkpoint while the flush cuts the ring back to it, and 16 groups with nine slice 0 writes ahead of branches at slots 8 and 9, each checkpoint loaded alone by a flush on its branch, so that every entry reaches a snapshot of each bank at every pop rank ahead of a branch
      - 3, 9
    * - ``+test=review_stall``
-     - Credits held, retires held while groups are taken at one a cycle up to 64 in flight, one slice's free list run dry, mixed stalls, then ten-destination groups on each slice in turn so that bursts of releases cross the rows of every ring and return as pops, with the latency check on throughout
+     - Credits held, retires held while groups are taken at one a cycle up to 64 in flight, one slice's free list run dry, mixed stalls, then ten-destination groups on each slice in turn so that bursts of releases cross the rows of every ring and return as pops, bursts of ten releases to slice 0 with its tail at column 7 of each of its 18 ring rows (the last release lands two rows on), and slice 0 popping twice around its ring, with the latency check on throughout
      - 8
    * - ``+test=review_reset``
      - Core reset and fabric reset alone in mid-traffic, inputs driven at random during resets, a counter read during a core reset, ID and CONTROL accesses during a core reset, a core reset between request and acknowledge, a core reset during a restore, the first access on each interface after each reset, including an AHB transfer in the first hclk cycle after ``hresetn`` rises
      - 6, 7, resets
    * - ``+test=reset_both``
-     - Both resets asserted within one clk period of each other in mid-traffic with a core-domain read in flight, and ``hresetn`` asserted 12 clk cycles after ``rst_n``, released fabric first and core first, the first AHB transfer after ``hresetn`` rises and the first decode transfer after ``rst_n`` rises, a shift with random ``scan_in`` while both are held, then core pulses shorter than a clk period (between two edges and across one) with a fabric pulse shorter than an hclk period
+     - Both resets asserted within one clk period of each other in mid-traffic with a core-domain read in flight, and ``hresetn`` asserted 12 clk cycles after ``rst_n``, released fabric first and core first, the first AHB transfer after ``hresetn`` rises and the first decode transfer after ``rst_n`` rises, a shift of 1,100 cycles (longer than any chain of the final netlists) with random ``scan_in`` while both are held, then core pulses shorter than a clk period (between two edges and across one) with a fabric pulse shorter than an hclk period
      - Resets, scan
    * - ``+test=registers``
      - Reset values, CONTROL reserved bits, ERROR responses, BUSY, IDLE and unselected phases, HREADY held low, pipelined transfers, counters exact after known traffic, COUNT_EN off and on, STATUS bits set and cleared one at a time, writes to read-only registers
@@ -194,10 +194,24 @@ for that mode. In the RTL the chains are absent, ``scan_out`` is tied low and
 ``scan_en`` only opens the clock gates, which load registers outside their
 enables. The testbench therefore requires no function while ``scan_en`` is
 high, nor after it without a reset. ``+test=reset_both`` raises ``scan_en``
-with random ``scan_in`` while both resets are held, and checks that the
-block then leaves reset as from power-up. While ``scan_en`` is high and for
-two hclk edges after it, ``ahb_readyout`` and ``ahb_resp`` are not judged in
-fabric reset, because in a stitched netlist they come from shifted flops.
+for 1,100 clk cycles with random ``scan_in`` while both resets are held, and
+checks that the block then leaves reset as from power-up. The shift is longer
+than the longest chain of the final netlists (1,011 flops), so that every
+flop of a stitched netlist holds random data when it ends. While ``scan_en``
+is high and for two hclk edges after it, ``ahb_readyout`` and ``ahb_resp``
+are not judged in fabric reset, because in a stitched netlist they come from
+shifted flops. The core outputs are judged throughout, because the top gates
+them with the core reset synchronizers, which ``rst_n`` clears at once.
+
+The sign-off command's netlist runs hold ``scan_en`` low, as the
+configuration's inserted scan ports ask, so there the shift moves no chain.
+The scan shift simulation (``make scan-sim-slice`` and ``make scan-sim-top``,
+through a script in ``tools/``) therefore repeats ``+test=reset_both`` on the
+final netlists once their chains have passed: at the slice level with the
+slice's netlist for all eight slices inside the RTL top, and at the top level
+with the top's netlist and the slice's. Flops get the same clock-to-output
+delay as in the chain test, and timing checks stay off. A run that does not
+end with ``BENCH PASS`` fails the target.
 
 ``scan_out`` is not checked by the testbench, because its runs are repeated
 on the final netlists, where the stitched chains drive it. The four-state
@@ -269,14 +283,120 @@ stopped. Flushes name valid operations only. Reads of STATUS_CLEAR are not
 issued, since their result is not specified. The keep flush is tested as an
 ordinary flush, which is what this revision does.
 
+The run of ``+test=reset_both`` on stitched netlists, open until now, was
+made by the scan shift simulation (section 4) on the final netlists of both
+levels, after their chains had passed. The results are in the following
+table. Each netlist run gives the same counts as the RTL in the same
+simulator.
+
+=========  =================================  ======  ================================================
+Level      Netlists                           Chains  Result of ``+test=reset_both``
+=========  =================================  ======  ================================================
+rat_slice  slice, eight times in the RTL top  4       ``BENCH PASS``, 2,874 clk edges, 650 groups
+                                                      presented, 31 flushes
+rat_top    top and slice                      37      ``BENCH PASS``, the same counts
+=========  =================================  ======  ================================================
+
+A copy of the slice netlist with the scan enable of one free-list head flop
+tied high passes the chain test and fails this run (``BENCH FAIL``, a wrong
+destination tag in the second group), and the script then exits with 1.
+
 The following weaknesses are open:
 
 * The counters are not run up to their 32-bit wrap, which would take about
   4 x 10^9 events.
 * Function with ``scan_en`` high outside a reset is neither specified nor
-  tested, and the chains are not simulated until the scan shift simulation
-  of the final netlists exists.
+  tested.
 * The four-state run covers the RTL only. The netlists are run from random
-  two-state starts by the sign-off command.
-* ``+test=reset_both`` has run on the RTL only so far. Its shift while both
-  resets are held has not yet met a stitched netlist.
+  two-state starts by the sign-off command. The run of ``+test=reset_both``
+  on the final netlists (section 4) starts from unknown values in four
+  states, but it judges values and not unknown bits.
+* The run of ``+test=reset_both`` on the final netlists is one seed of the
+  scan shift simulation, outside the sign-off command, with zero cell delays
+  apart from the flops' clock-to-output delay.
+* Four surviving mutants change no output under any legal input (section
+  8). They stay counted as survivors by the sign-off command.
+
+8  Mutants
+==========
+
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic at each level. The survivors of its runs before the tests below were
+added are listed in the following table with the test that now catches
+each, or the section that shows why no test can. Mutant numbers are those of
+the command's draw, which follows the RTL text and so stays fixed while the
+RTL is frozen. A mutant of ``rat_slice`` is present in all eight slices.
+
+=========  ======  ===================================================  ===============================
+Level      Mutant  Change                                               Outcome
+=========  ======  ===================================================  ===============================
+rat_slice  2       Walk undo: at slot 5, a writer at slot 0 is not      caught by ``review_walk``
+                   seen as lower, so both prior tags are merged         (one entry at slots 0 and 5)
+rat_slice  22      Walk undo: a writer at one slot counts as the        caught by ``review_walk``
+                   lowest even above another, so prior tags are merged  (one entry at all ten slots)
+rat_slice  11      Checkpoint snapshot: bit 3 of the tag of pop rank    caught by ``review_ckpt``
+                   5 inverted                                           (nine writes before a branch)
+rat_slice  110     Free list: the tenth release of a burst from tail    caught by ``review_stall``
+                   column 7 of row 12 is not written to ring row 14     (bursts at tail column 7)
+rat_slice  102     Free list: ring position 55 written at every write   no output changes (8.1)
+                   of its row
+rat_slice  103     Checkpoint capture: the second checkpoint claims     no output changes (8.2)
+                   both banks
+rat_top    13      History SRAM of ``u_slice0``: bit 2 of slot 0's new  no output changes (8.3)
+                   tag inverted at the write data
+rat_top    104     Free list of ``u_slice4``: the clock of one ring     no output changes (8.4)
+                   row runs at every edge
+=========  ======  ===================================================  ===============================
+
+Each new test was run against its mutant before the whole check was
+repeated, and each reaches the mutated logic for every entry, rank, bank or
+ring row, since the draw names none of them. The bench stops with ``bench:``
+if the directed sequence of ``review_stall`` misses a ring row. The mutants
+caught by the same draw, before and after these tests, are given below.
+
+=========  =============  ===========  ===========  =====
+Level      Draw           Before       After        Bar
+=========  =============  ===========  ===========  =====
+rat_slice  all modules    27 of 30     30 of 30     26
+rat_slice  control logic  17 of 20     18 of 20     14
+rat_top    all modules    29 of 30     29 of 30     26
+rat_top    control logic  19 of 20     19 of 20     14
+=========  =============  ===========  ===========  =====
+
+8.1  Ring position written with its row
+---------------------------------------
+
+Outside a reset, a ring row is clocked only when a release lands in it. If
+none lands on position 55, all that land in row 6 lie below it, so after the
+push position 55 is less than eight places after the tail. The places from the tail to the
+head never hold a free tag, and there are always at least 16 of them, one
+for each map entry of the slice. A pop reads only free places, and a restore
+returns only tags that the flushed groups popped, so the head stays at least
+16 places past the tail and never reaches position 55 before a later release
+lands on it and writes it. The value written there before is never read.
+
+8.2  Bank of the second checkpoint
+----------------------------------
+
+The second checkpoint of a group exists only with the first, because the
+first two branches in slot order take them, and its number is the first's
+plus one, so the two fall in different banks. Where the mutated compare lets
+the second checkpoint claim the first's bank, the first is valid there too
+and takes precedence for slot and row, and the bank is written anyway. No
+write of either bank changes.
+
+8.3  New tag in the history row
+-------------------------------
+
+A history row holds the valid bit, entry, prior tag and new tag of each slot.
+The walk keeps the valid bit, entry and prior tag of the row it reads and
+drops the new tag, so a changed new-tag bit in the SRAM reaches no output.
+The command sets aside by rule a mutant that reaches only reads that no
+output uses, but at the top level it left this one a survivor.
+
+8.4  Ring row clock
+-------------------
+
+Each ring entry loads only under its own write enable or the reset, so a row
+clock that runs at more edges changes no flop. The slice-level run proves
+the same change equivalent (its mutant 108, the whole row enable stuck at 1).

@@ -114,6 +114,10 @@ module rat_tb;
     // ========================================================================
     localparam int HISTORY = 16384;
 
+    // Longer than the longest scan chain of the final netlists (1,011
+    // flops), so that a shift leaves random data in every flop
+    localparam int SHIFT_CYCLES = 1100;
+
     localparam int MODE_MIXED        = 0;
     localparam int MODE_FULL         = 1;
     localparam int MODE_BRANCH_FIRST = 2;
@@ -183,6 +187,9 @@ module rat_tb;
     int      stat_target_retires;
     int      stat_bad_retires;
     int      stat_restore_checked;
+
+    // ring rows of slice 0 that took the far end of a ten-release burst
+    bit [PREGS/8-1:0] far_spill_rows;
 
     // ========================================================================
     // Random numbers, independent of the simulator's own
@@ -517,6 +524,21 @@ module rat_tb;
         return g;
     endfunction
 
+    // group of count destinations, each a different entry of one slice
+    function automatic rat_group slice_group(int slice, int count);
+        rat_group g = new();
+        int entries [ENTRIES];
+        for (int e = 0; e < ENTRIES; e++) entries[e] = e;
+        for (int e = ENTRIES - 1; e > 0; e--) begin
+            int j = pick(e + 1);
+            int keep = entries[e];
+            entries[e] = entries[j];
+            entries[j] = keep;
+        end
+        for (int i = 0; i < count; i++) g.set_op(i, ENTRIES * slice + entries[i], pick(128), pick(128), -1, 0);
+        return g;
+    endfunction
+
     // ========================================================================
     // Edge of clk: sample, model and check
     // ========================================================================
@@ -670,6 +692,9 @@ module rat_tb;
     // Releases take effect two edges after they are sampled
     // ------------------------------------------------------------------------
     function automatic void apply_releases();
+        int to_slice0 = 0;
+        foreach (rel_next[k]) if (rel_next[k][PTAG_W-1:TAG_W] == 0) to_slice0++;
+        if (to_slice0 == SLOTS && model.tail[0] % 8 == 7) far_spill_rows[(model.tail[0] % PREGS) / 8] = 1'b1;
         foreach (rel_next[k]) begin
             string why = model.push_release(rel_next[k]);
             if (why != "") fail(why);
@@ -1830,6 +1855,31 @@ module rat_tb;
         probe_map();
         drain();
 
+        // Two writers of one slice 0 entry in a walked row, at slots 0 and 5
+        // with the other slots in other slices, then all ten slots on one
+        // entry. An entry is written in one row of each walk only, because
+        // the undo of an older row would cover a wrong value in a younger one.
+        for (int round = 0; round < 8; round++) begin
+            drain();
+            retire_mode = HOLD;
+            younger.delete();
+            for (int k = 0; k < 8; k++) begin
+                int entry = (8 * round + k) % ENTRIES;
+                h = new();
+                for (int i = 0; i < SLOTS; i++) begin
+                    int other = ENTRIES + pick(128 - ENTRIES);
+                    h.set_op(i, (round >= 4 || i % 5 == 0) ? entry : other, pick(128), pick(128), -1, 0);
+                end
+                younger.push_back(h);
+                send(h);
+            end
+            wait_presented(h);
+            flush_at(younger[0], 0, 8);
+            probe_map();
+        end
+        retire_mode = PROMPT;
+        drain();
+
         // walk-heavy traffic
         dec_rate          = 80;
         dec_mode          = MODE_REPEAT;
@@ -2057,6 +2107,33 @@ module rat_tb;
             probe_map();
         end
 
+        // Two checkpoints after nine writes in slice 0, so that every entry
+        // reaches a snapshot of each bank at every pop rank ahead of a
+        // branch. Each is loaded alone by a flush on its branch, youngest
+        // group first.
+        for (int round = 0; round < 2; round++) begin
+            rat_group held [$];
+            drain();
+            retire_mode = HOLD;
+            for (int k = 0; k < 8; k++) begin
+                g = new();
+                for (int i = 0; i < SLOTS; i++) g.set_op(i, (8 * round + k + i) % ENTRIES, pick(128), pick(128), -1, i >= 8);
+                held.push_back(g);
+                send(g);
+            end
+            y = slice_group(1, 4);
+            send(y);
+            wait_presented(y);
+            for (int k = 7; k >= 0; k--) begin
+                flush_at(held[k], 9, 0);
+                probe_map();
+                flush_at(held[k], 8, 0);
+                probe_map();
+            end
+        end
+        retire_mode = PROMPT;
+        drain();
+
         // checkpoints handed out and restored after the cut
         dec_rate     = 100;
         dec_mode     = MODE_TWO_BRANCH;
@@ -2142,6 +2219,41 @@ module rat_tb;
         for (int k = 0; k < SLICES; k++) begin
             dry_slice = k;
             step(45);
+        end
+
+        // Ten releases to slice 0 in one cycle with its tail at column 7,
+        // once in every ring row, so that the last lands two rows on. The
+        // tail is first moved to the next column 7 whose row has not had
+        // one. Slice 0 then pops twice around its ring.
+        drain();
+        dec_rate = 0;
+        guard    = 0;
+        while (far_spill_rows != '1) begin
+            int position = model.tail[0] % PREGS;
+            int shift    = (7 - position % 8 + 8) % 8;
+            while (far_spill_rows[((position + shift) % PREGS) / 8]) shift += 8;
+            while (shift > 0) begin
+                int count = (shift > 8) ? 8 : shift;
+                send(slice_group(0, count));
+                shift -= count;
+            end
+            drain();
+            send(slice_group(0, SLOTS));
+            drain();
+            guard++;
+            if (guard > 2 * PREGS / 8) fail($sformatf("bench: ten-release bursts at tail column 7 reached rows %b of slice 0", far_spill_rows));
+        end
+        dec_rate  = 100;
+        dec_mode  = MODE_DRY;
+        dry_slice = 0;
+        guard     = 0;
+        begin
+            int start = model.head[0];
+            while (model.head[0] < start + 2 * PREGS) begin
+                step(1);
+                guard++;
+                if (guard > 600) fail("bench: slice 0 did not pop around its ring twice");
+            end
         end
     endtask
 
@@ -2345,7 +2457,7 @@ module rat_tb;
         if (shift) begin
             step(2);
             scan_en = 1'b1;
-            repeat (16) begin
+            repeat (SHIFT_CYCLES) begin
                 scan_in = 37'({rnd32(), rnd32()});
                 step(1);
             end
@@ -2662,6 +2774,7 @@ module rat_tb;
         retire_with_flush = 0;
         stat_bad_retires = 0;
         stat_restore_checked = 0;
+        far_spill_rows   = '0;
         for (int b = 0; b < 2; b++) begin
             status_now[b]      = 0;
             status_set_edge[b] = -100;
