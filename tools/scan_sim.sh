@@ -5,6 +5,7 @@
 #
 # Usage: tools/scan_sim.sh slice NETLIST
 #        tools/scan_sim.sh top NETLIST SLICE_NETLIST [CHAIN_RECORD]
+# SCAN_WORK names another work folder than build/dft/LEVEL.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,7 +30,7 @@ fi
 command -v poppy > /dev/null || fail "poppy is not on PATH"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 
-work=build/dft/$level
+work=${SCAN_WORK:-build/dft/$level}
 mkdir -p "$work"
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 kit_models=()
@@ -123,3 +124,43 @@ returned=$(grep -c '^scan chain [0-9]*: [0-9]* flops, pattern' "$log")
 grep -q "^scan: $chains chains passed" "$log" || fail "no pass line in $log"
 [ "$returned" -eq "$chains" ] || fail "$returned of $chains chains returned the pattern"
 echo "scan_sim: $level, $chains chains passed"
+
+# ----------------------------------------------------------------------------
+# Both resets through a shift
+# ----------------------------------------------------------------------------
+
+# The testbench's reset_both run holds both resets, shifts random data
+# through every chain for longer than the longest one, and then checks that
+# the block leaves reset as from power-up. It reads the level's bench files,
+# with the netlist in place of the slices inside the RTL top, or of the
+# whole block.
+{
+    echo +incdir+tb
+    echo +incdir+model
+    echo +incdir+rtl
+    printf '%s\n' "${kit_models[@]}"
+    echo "$work/asap7_flavors.v"
+    echo model/cells/ICGx1_ASAP7_75t_R.v
+    echo model/sram/fakeram_32x46.v
+    echo model/sram/fakeram7_64x256.v
+    if [ "$level" = top ]; then
+        echo "$slice_netlist"
+        echo "$netlist"
+    else
+        echo "$netlist"
+        echo rtl/rat_clock_gate.v
+    fi
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$top.json
+} > "$work/reset_files.f" || fail "bench files of designs/$top.json"
+
+log=$work/reset_both.log
+timeout 1800 poppy sim -f "$work/reset_files.f" --top rat_tb \
+    --threads 4 --build-threads 4 --seed 1 \
+    +notimingchecks -sdf tb/scan/rat_scan_tb.sdf \
+    +test=reset_both +seed=1 +period_ns=0.8333 > "$log" 2>&1
+status=$?
+grep -E '^reset_both:|^BENCH' "$log"
+[ $status -eq 0 ] || fail "both resets through a shift: simulator exit $status, see $log"
+grep -q '^BENCH FAIL' "$log" && fail "both resets through a shift: BENCH FAIL in $log"
+grep -q '^BENCH PASS$' "$log" || fail "both resets through a shift: no BENCH PASS in $log"
+echo "scan_sim: $level, both resets held through a shift of every chain, reset_both passed"
