@@ -2,41 +2,21 @@
 # clock.tcl  SRAM clock pins for the clock tree stage
 # ============================================================================
 
-# The clock pins of every instance of the given SRAM masters, or of the
-# clock gate in front of each where its clock is gated. The tree stage
-# takes them off the register tree before clock_tree_synthesis and hangs
-# them on it again afterwards, so that the SRAM clock pins arrive a set
-# lead ahead of the register leaves and their inputs meet hold without
-# buffers.
+# The clock pins of every instance of the given SRAM masters. The tree
+# stage takes them off the register tree before clock_tree_synthesis and
+# hangs them on it again afterwards, a set lead ahead of the register
+# leaves, so that their inputs meet hold without buffers.
 proc sram_clock_pins {masters} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni $masters} continue
         foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] ne "clk"} continue
-            set gate [net_driver [$iterm getNet]]
-            if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
-                lappend pins [$gate findITerm CLK]
-            } else {
+            if {[[$iterm getMTerm] getName] eq "clk"} {
                 lappend pins $iterm
             }
         }
     }
     return $pins
-}
-
-# Name of the SRAM clock pin that a pin of sram_clock_pins reaches
-proc sram_pin_behind {pin} {
-    set inst [$pin getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        return "[$inst getName]/[[$pin getMTerm] getName]"
-    }
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "clk"} {
-            return "[[$iterm getInst] getName]/clk"
-        }
-    }
-    error "sram_pin_behind: [$inst getName] drives no SRAM clock pin"
 }
 
 # Output nets of the tree's buffers that the clock port feeds through
@@ -123,7 +103,7 @@ proc hang_sram_clocks {pins clock_port buffer lead tries} {
     set index 0
     foreach pin $pins {
         set inst [$pin getInst]
-        set sram_pin [sram_pin_behind $pin]
+        set sram_pin "[$inst getName]/[[$pin getMTerm] getName]"
         lassign [$pin getAvgXY] found x y
         if {!$found} {
             lassign [$inst getLocation] x y
@@ -138,38 +118,28 @@ proc hang_sram_clocks {pins clock_port buffer lead tries} {
         $cell setLocation [expr {int($x)}] [expr {int($y)}]
         $cell setPlacementStatus PLACED
 
-        # The first round takes nets that arrive before the target. A clock
-        # gate in front of the SRAM adds its own delay, so a second round
-        # takes nets earlier by what the first round's best net lost on
-        # the way to the SRAM pin.
+        set candidates {}
+        foreach item $arrivals {
+            lassign $item driver net arrival
+            if {$arrival > $target} continue
+            lassign [$driver getLocation] dx dy
+            lappend candidates [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
+        }
+        set candidates [lrange [lsort -integer -index 0 $candidates] 0 [expr {$tries - 1}]]
+        if {![llength $candidates]} {
+            error "cts: no tree net arrives before [format %.1f $target] ps for $sram_pin"
+        }
+
         set best ""
-        set allowance 0.0
-        for {set round 0} {$round < 2} {incr round} {
-            set candidates {}
-            foreach item $arrivals {
-                lassign $item driver net arrival
-                if {$arrival > $target - $allowance} continue
-                lassign [$driver getLocation] dx dy
-                lappend candidates [list [expr {abs($dx - $x) + abs($dy - $y)}] $net $arrival]
+        foreach candidate $candidates {
+            set net [lindex $candidate 1]
+            [$cell findITerm A] connect $net
+            estimate_parasitics -placement
+            set arrival [clock_arrival $sram_pin]
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+                set best [list $net $arrival]
             }
-            set candidates [lrange [lsort -integer -index 0 $candidates] 0 [expr {$tries - 1}]]
-            if {![llength $candidates]} {
-                error "cts: no tree net arrives before [format %.1f [expr {$target - $allowance}]] ps for $sram_pin"
-            }
-            foreach candidate $candidates {
-                lassign $candidate distance net net_arrival
-                [$cell findITerm A] connect $net
-                estimate_parasitics -placement
-                set arrival [clock_arrival $sram_pin]
-                if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-                    set best [list $net $arrival $net_arrival]
-                }
-                [$cell findITerm A] disconnect
-            }
-            puts [format "cts: %s round %d, tap net %s at %.1f ps, pin at %.1f ps, target %.1f ps" \
-                $sram_pin $round [[lindex $best 0] getName] [lindex $best 2] [lindex $best 1] $target]
-            if {[lindex $best 1] <= $target + $lead / 2.0} break
-            set allowance [expr {[lindex $best 1] - [lindex $best 2]}]
+            [$cell findITerm A] disconnect
         }
         lassign $best net arrival
         [$cell findITerm A] connect $net
@@ -220,7 +190,7 @@ proc report_clock_latency_spread {stage sram_pins} {
     puts [format "%s: %d register clock pins, arrival mean %.1f ps, %.1f to %.1f ps" \
         $stage [llength $arrivals] $mean $low $high]
     foreach pin $sram_pins {
-        set name [sram_pin_behind $pin]
+        set name "[[$pin getInst] getName]/clk"
         set arrival [clock_arrival $name]
         puts [format "%s: %s arrival %.1f ps, %.1f ps ahead of the mean" \
             $stage $name $arrival [expr {$mean - $arrival}]]

@@ -44,18 +44,6 @@ foreach pin $sram_pins {
     $pin disconnect
 }
 
-# A clock gate in front of an SRAM drives the SRAM's 25 fF clock pin
-# alone, outside the tree, so it is sized up and moved next to that pin.
-foreach pin $sram_pins {
-    set gate [$pin getInst]
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
-    set sram [[get_pins [sram_pin_behind $pin]] instance]
-    lassign [[[sta::sta_to_db_inst $sram] findITerm clk] getAvgXY] found x y
-    $gate setLocation [expr {int($x)}] [expr {int($y)}]
-}
-detailed_placement
-
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \

@@ -172,7 +172,6 @@ set spare_strip     4.32
 # ahead of the register leaves, which meets their 50 ps hold without buffers.
 set sram_clock_lead   30
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_gate_cell    ICGx4_ASAP7_75t_R
 set sram_clock_tries  8
 
 set clock_port        clk
