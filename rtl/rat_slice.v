@@ -273,7 +273,6 @@ module rat_slice (
 
     rat_ckpt_store u_ckpt_store (
         .clk       (clk),
-        .scan_en   (scan_en),
         .cap_valid (cap_valid),
         .cap_row   (cap_row),
         .cap_data  (cap_data),
@@ -292,7 +291,6 @@ module rat_slice (
 
     rat_hist_log u_hist_log (
         .clk        (clk),
-        .scan_en    (scan_en),
         .row_write  (row_write),
         .row_number (row_number),
         .row_data   (row_data),
