@@ -705,8 +705,19 @@ Feed-point pitch                Drop on M7      Share of 12.6 mV
 At 21.6 um most of the top's share is left for M6 and the vias into the
 slices' pins. Bumps alone, at a flip-chip pitch, would need the core's
 thicker grid to spread the current, which is the reason the feed points are
-taken at its strap crossings. No drop has been analysed yet. The measured
-drop at each level will be recorded in the runs record.
+taken at its strap crossings.
+
+The analysis takes a hardened block's current in where its supply pins
+begin, end and are centred, so each slice's current enters at 0.012,
+49.68 and 99.348 um up each of its 0.12 um M5 pins. The narrow pins carry it
+poorly (3.9 ohm per um), and with the core's M6 straps every 10.8 um over
+the slices the pins' ends lay up to 9.6 um from the nearest strap, which
+gave 93% of the first analysed drop (R15). The top therefore puts its own
+M6 straps over each slice, a VSS and VDD pair every 9.8576 um from 0.2 um
+above the slice's edge, so that a strap of each net passes within 0.6 um of
+each of those points. Only the 0.288 um strap has a via rule to the pins
+whose cuts fill the strap's width, as the rule deck asks. The measured drops
+are recorded in the runs record.
 
 14  Test
 ========

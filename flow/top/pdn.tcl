@@ -55,6 +55,14 @@ define_pdn_grid -name slices -macro -cells $slice_master \
     -voltage_domains CORE -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid slices -layers {M5 M6}
 
+# The drop analysis takes each slice's current in at the middle and both
+# ends of its M5 supply pins, which are too narrow to carry it far. The
+# slices get M6 straps of their own in place of the core's, at a pitch
+# that puts a strap of each net within 0.6 um of those three points.
+add_pdn_stripe -grid slices -layer M6 -width $m6_width -spacing $m6_spacing \
+    -pitch $slice_m6_pitch -offset $slice_m6_offset
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
 pdngen
 
 # pdngen also makes pins where the rails and the M6 straps meet the die
