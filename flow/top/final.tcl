@@ -56,6 +56,32 @@ repair_routed_timing \
     -extract_args [list -ext_model_file $rules]
 report_stage_timing repaired
 
+# Sign-off's extraction reads the slice-to-merge paths 25 to 40 ps slower
+# than the repair's own. The cells of the paths left within the margin
+# below take the SLVT flavour of the same cell, which has the same layout,
+# so the routing stays as it is. Flops and clock gates keep theirs.
+set vt_swap_margin 40
+set vt_swap_skip   {^(DFF|SDF|ICG|DHL|DLL|TAPCELL|FILLER|DECAP)}
+set swapped {}
+foreach path [find_timing_paths -path_delay max -slack_max $vt_swap_margin \
+        -group_path_count 10000 -endpoint_path_count 1] {
+    foreach point [$path points] {
+        set inst [[$point pin] instance]
+        if {$inst eq "" || [dict exists $swapped [get_full_name $inst]]} continue
+        set master [get_property $inst ref_name]
+        if {![regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base]} continue
+        if {[regexp $vt_swap_skip $master]} continue
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[$db_inst isDoNotTouch]} continue
+        set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$faster eq "NULL"} continue
+        $db_inst swapMaster $faster
+        dict set swapped [get_full_name $inst] $master
+    }
+}
+puts "final: [dict size $swapped] cells on paths within $vt_swap_margin ps of setup swapped to SLVT"
+report_stage_timing swapped
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
