@@ -1,6 +1,6 @@
 # rat_top: sign-off configuration of the top level
 
-include = ["signoff/rat_top.limits.toml", "signoff/rat_top.power.toml"]
+include = ["signoff/rat_top.limits.toml", "signoff/rat_top.power.toml", "signoff/rat_top.slices.toml"]
 design  = "designs/rat_top.json"
 
 [files]
