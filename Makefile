@@ -311,7 +311,8 @@ power-idle: flat-layout
 	PNR="$(PNR)" python3 scripts/idle_power.py --out $(BUILD)/power $(POWER_ARGS)
 
 # Flat timing and the clock trees across both levels, one corner and mode a
-# session, from the sign-off netlists and SPEF unless FLAT_INPUTS names others
+# session, from sign-off's netlists and SPEF (make signoff-parasitics)
+# unless FLAT_INPUTS names others
 FLAT_CORNERS := slow fast
 FLAT_MODES   := func shift
 FLAT_INPUTS  :=
@@ -329,14 +330,28 @@ flat-timing:
 	done; \
 	exit $$status
 
+# The top's drop analysis loads each slice with the power of the slice's
+# own whole sign-off run
+.PHONY: slice-power-entry
+slice-power-entry:
+	python3 scripts/slice_power_entry.py --entry signoff/rat_top.slices.toml \
+	    --report $(BUILD)/signoff/rat_slice/report.json
+
 # The slices' timing model against flat timing on the paths from the
 # slices to the merge, endpoint by endpoint, on the sign-off netlists and
 # slow-corner parasitics
 VIEW_DIR    := $(BUILD)/views
-VIEW_INPUTS := FLAT_SLICE_NETLIST=$(BUILD)/signoff/rat_slice/layout/final.v \
-    FLAT_TOP_NETLIST=$(BUILD)/signoff/rat_top/layout/final.v \
-    FLAT_SLICE_SPEF=$(BUILD)/signoff/rat_slice/parasitics/SS.spef \
-    FLAT_TOP_SPEF=$(BUILD)/signoff/rat_top/parasitics/SS.spef SLICE_LIB_VIEW=$(SLICE_LIB_SLOW)
+VIEW_INPUTS := FLAT_SLICE_NETLIST=$(BUILD)/signoff/rat_slice.parasitics/layout/final.v \
+    FLAT_TOP_NETLIST=$(BUILD)/signoff/rat_top.parasitics/layout/final.v \
+    FLAT_SLICE_SPEF=$(BUILD)/signoff/rat_slice.parasitics/parasitics/SS.spef \
+    FLAT_TOP_SPEF=$(BUILD)/signoff/rat_top.parasitics/parasitics/SS.spef SLICE_LIB_VIEW=$(SLICE_LIB_SLOW)
+
+# Sign-off's netlists and parasitics of both final layouts, which a whole
+# run does not keep, for flat timing and the model's accuracy
+.PHONY: signoff-parasitics
+signoff-parasitics:
+	signoff run signoff/rat_slice.toml -j 4 --only parasitics --out $(BUILD)/signoff/rat_slice.parasitics
+	signoff run signoff/rat_top.toml -j 4 --only parasitics --out $(BUILD)/signoff/rat_top.parasitics
 
 .PHONY: view-accuracy
 view-accuracy:

@@ -24,7 +24,7 @@ step() {
         failures="$failures $name"
         echo "step $name: FAIL ($((SECONDS - start)) s)"
     fi
-    grep -h "^SIGNOFF\|^equivalence\|^scan_sim\|^XCHECK\|^slvt\|^check\|^util\|^idle\|^flat\|^view_accuracy" "$log" \
+    grep -h "^SIGNOFF\|^equivalence\|^scan_sim\|^XCHECK\|^slvt\|^check\|^util\|^idle\|^flat\|^view_accuracy\|^slice_power" "$log" \
         | sed 's/^/    /'
 }
 
@@ -45,8 +45,10 @@ step slvt-share    make slvt-share
 step util-slice    make utilization-slice
 step util-top      make utilization-top TOP_STAGE=final
 step idle-power    make power-idle
+step parasitics    make signoff-parasitics
 step flat-timing   make flat-timing
 step view-accuracy make view-accuracy
+step slice-power   make slice-power-entry
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"

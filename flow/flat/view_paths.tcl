@@ -6,10 +6,10 @@ source [file join [file dirname [info script]] .. slice settings.tcl]
 
 set view          [setting VIEW_TIMING flat]
 set corner        [setting FLAT_CORNER slow]
-set slice_netlist [setting FLAT_SLICE_NETLIST build/signoff/rat_slice/layout/final.v]
-set top_netlist   [setting FLAT_TOP_NETLIST   build/signoff/rat_top/layout/final.v]
-set slice_spef    [setting FLAT_SLICE_SPEF    build/signoff/rat_slice/parasitics/SS.spef]
-set top_spef      [setting FLAT_TOP_SPEF      build/signoff/rat_top/parasitics/SS.spef]
+set slice_netlist [setting FLAT_SLICE_NETLIST build/signoff/rat_slice.parasitics/layout/final.v]
+set top_netlist   [setting FLAT_TOP_NETLIST   build/signoff/rat_top.parasitics/layout/final.v]
+set slice_spef    [setting FLAT_SLICE_SPEF    build/signoff/rat_slice.parasitics/parasitics/SS.spef]
+set top_spef      [setting FLAT_TOP_SPEF      build/signoff/rat_top.parasitics/parasitics/SS.spef]
 set slice_lib     [setting SLICE_LIB_VIEW     build/rat_slice/rat_slice_slow.lib]
 set out           [setting VIEW_OUT           build/power/flat/reports/view_paths.$view.tsv]
 set ends_pattern  [setting VIEW_ENDS          {u_merge.data_q*/D}]
@@ -65,12 +65,21 @@ if {![llength $ends]} {
     error "view_paths: no endpoints match $ends_pattern"
 }
 
+# Only paths that leave a slice by its result pins are compared. Paths from
+# the top's ports count from the mean clock arrival, which flat timing takes
+# over the slices' registers as well, so they differ for that reason alone.
+set result_pins [get_pins {u_slice*/res_* u_slice*/free_count*}]
+if {![llength $result_pins]} {
+    error "view_paths: no result pins of the slices"
+}
+
 set file [open $out w]
 puts $file "endpoint\tslack_ps\tslice_pin"
 foreach end $ends {
-    set path [lindex [find_timing_paths -path_delay max -to $end -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay max -through $result_pins -to $end \
+        -group_path_count 1] 0]
     if {$path eq ""} {
-        error "view_paths: no path to [get_full_name $end]"
+        continue
     }
     set through ""
     foreach point [$path points] {
