@@ -214,10 +214,16 @@ below, lettered to keep them apart from the first review.
        standard-cell power plus 14 mW of SRAM current. The sign-off command
        takes a hardened block's power from the block's own sign-off run by
        default, and that run includes the slice's SRAM currents (41.76 mW a
-       slice in R12, of which 37.57 mW is macro power). An explicit entry
-       and a project check that fails when it is missing are not built.
-     - sign-off ir at the top, which counts each slice with its own run's
-       power (R11, R12)
+       slice in R12, of which 37.57 mW is macro power). Closed in R15: the
+       top's configuration now names the slice's power explicitly
+       (``macro_mw.rat_slice``), the top's analysis loads each of the eight
+       slices with it (41.76 mW each in R15), and ``make
+       slice-power-entry`` fails when the entry is missing or differs from
+       the slice's own run by more than 0.5%. Without a slice figure the
+       analysis loads the slices with nothing and reads 1.19% at a cell of
+       the north strip instead of 3.92% at a slice (R15).
+     - sign-off ir at the top with the explicit entry (R15), and the
+       entry's check
    * - E
      - The first AHB write after a fabric reset completes its address phase
        while the synchronized reset still holds the slave, so it can be
@@ -227,3 +233,287 @@ below, lettered to keep them apart from the first review.
        the slave holds ``ahb_readyout`` low for a captured transfer until it
        leaves reset, then serves it (interface specification, section 2.2).
      - +test=review_reset, which passes on the RTL (runs record R07)
+
+3  Review of three changes after sign-off
+=========================================
+
+Three changes made after the sign-off of R12 were reviewed apart from their
+making, each by working failing cases: the clock gates in front of the SRAMs (commits
+``2530ca7`` and ``ef57dec``), the slice grid on M6 at the top (the change to
+``flow/top/pdn.tcl`` and ``flow/top/settings.tcl``, not yet landed) and the
+split of the slice's output ports from the loads inside the slice (commit
+``db5546b``). The findings are numbered on from the first review. The fourth
+column gives what each finding asks of the design or the plan.
+
+Outcome: the SRAM clock gates were reverted (commit ``34aaad1``), because
+the gated slice's clock tree came 11 ps later and the top missed setup by
+20.7 ps at sign-off (R15), so findings 16 to 20 apply only if the gates
+return. Finding 21 was answered by rebuilding the top from its grid stage
+and taking sign-off's drop, timing and DRC on that layout (R15). Findings 22
+and 25 remain open and are listed in the README.
+
+The cases were worked on three sources. The RTL was run in the simulator,
+with the slice from before the gates and the gated slice side by side on the
+same random inputs. Timing was read on the routed slice of the gated build
+with the flow's own extraction and no OCV. The grid was measured on the
+regridded copy of the routed top that gave the drop figures. Sign-off was
+not run on any of the three changes, and no layout was rebuilt. The gated
+netlist was not proved equivalent again, the scan shift simulation was not
+repeated on it, and the slice's drop with the gates was not measured. Every
+figure that involves an SRAM rests on its typical-only view and is an
+estimate.
+
+3.1  SRAM clock gates
+---------------------
+
+Each checkpoint and history SRAM is clocked through ``rat_clock_gate``,
+enabled by its own access enable. In the layout the gate is an ``ICGx4``
+placed at the SRAM's clock pin and fed by a tap buffer ahead of the register
+tree. The cases worked on this change are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix asked, or reason for none
+     - Covered by
+   * - 16
+     - On the routed slice the SRAM clock pins lead the register mean by
+       44.6 to 54.5 ps at the slow corner and by 27.2 to 36.4 ps at the fast
+       corner, against 25 to 40 ps with no corner named (specification,
+       section 17). All seven tap buffers hang on ``clknet_leaf_0_clk``, the
+       net that feeds the whole register tree, with wires of up to about
+       100 um to the banks on the west edge. When they were hung the
+       register mean moved from 245.5 ps to 260.1 ps, which the tap search
+       does not see, because it takes its target from the mean before. The
+       SRAM branch is mostly wire, so its lead shrinks at the fast corner,
+       where hold is decided. Hold still holds there: +22.7 ps at the
+       history SRAM's inputs and +29.8 ps at the checkpoint SRAMs'. No
+       project script measures the lead.
+     - minor
+     - State the lead at the fast corner for hold and bound it at the slow
+       corner for setup. Measure both on the routed slice in a project
+       script, as section 17 says. Time the mean again after the taps are
+       hung, or hang them on nets below the root.
+     - planned
+   * - 17
+     - The enable path into each gate is timed as a clock gating check, but
+       it is not in the budget of section 4.2. The ``ICGx4`` setup is 79 to
+       90 ps at the slow corner, and the gate's clock pin (121 to 131 ps)
+       is about 150 ps ahead of the registers that launch the enable
+       (274 ps). The worst case is ``u_ckpt_capture.cap_valid[1]`` into the
+       gate of ``u_bank1_ram2``, at +60.2 ps. The history gate has
+       +148.9 ps and the bank 0 gates +109.5 ps. An OCV of 5% on the
+       789 ps arrival alone would take about 40 ps of the worst slack. The
+       figures in the commits are the flow's own, and runs/ holds no
+       sign-off of a slice with the gates.
+     - minor
+     - Add the gate enable to section 4.2, launched at the register mean
+       and captured at the gate's clock pin with about 90 ps of setup.
+       Take its sign-off slack on the gated slice before the drop figure
+       of the change is relied on.
+     - sign-off of the gated slice (planned)
+   * - 18
+     - The specification no longer matches the design. Section 3 says that
+       every clock-gate enable includes the reset of its domain, which the
+       seven SRAM gates do not. That is harmless, because an SRAM holds no
+       reset state, and the enables come from flops that reset to 0, so the
+       SRAM clocks stop during reset. Section 14 names ``ICGx1`` for every
+       gate, sections 4.2, 8 and 11 give a lead of 30 ps, and section 12
+       does not say that the SRAM clocks are gated. The test plan is still
+       right: ``scan_en`` only opens clock gates, and the netlist runs take
+       the kit's model of ``ICGx4``, which the simulator runs correctly
+       with and without timing checks (four gated edges for four enabled
+       cycles).
+     - minor
+     - Update sections 3, 4.2, 8, 11, 12 and 14 with the gates, their cell
+       and the measured lead.
+     - review of the specification
+   * - 19
+     - No finding on function. The ungated and the gated slice were run side
+       by side on the same random inputs at every port, and the outputs and
+       the read data of both memories were compared at every cycle: 20,000
+       cycles with seed 1 and 300,000 with each of seeds 2 to 4, with no
+       mismatch. The inputs wrote and read one bank in the same cycle in
+       3.7% of cycles, read one bank while a capture wrote the other in
+       2.1%, wrote and read the history SRAM together in 18%, held
+       ``scan_en`` high in bursts of 4 to 33 cycles (16% of cycles),
+       applied resets of 1 to 6 cycles in mid-traffic and started from
+       unknown values under reset. The gated SRAM saw 40% of the clock
+       edges. A copy whose gate is enabled by the write alone differed in
+       19,621 of 20,000 cycles, so the comparison does see a wrong enable.
+     - none
+     - The enable is the SRAM's own ``ce_in``, and an edge with ``ce_in``
+       low does nothing, so the SRAM sees the same accesses. Read data is
+       held between accesses either way. A capture whose enable rises after
+       edge N writes at edge N + 1 in both designs. An unknown latch at
+       power-up lasts until reset and reaches only an SRAM that is never
+       read before it is written. In shift the gate is open and the SRAM is
+       accessed at every shift edge, as before.
+     - the top's testbench (15 of 15) and the four-state run on the gated
+       RTL
+   * - 20
+     - No finding on glitches or hold. The latch of the gate takes the
+       enable while the clock is low, so a glitch on the enable never
+       reaches the SRAM clock while the gating check is met, and that check
+       is timed (finding 17). Hold at the gate's enable is +190.2 ps at the
+       fast corner. From the SRAM outputs, hold is +95.6 ps (history) and
+       +169.9 ps (checkpoint), and setup into the map is +355.6 ps.
+     - none
+     - The larger lead only costs setup into the SRAMs, where the history
+       SRAM's worst input still has +244.8 ps.
+     - the slice's routed timing (flow's extraction)
+
+3.2  Slice grid at the top
+--------------------------
+
+Each slice gets M6 straps from a grid of its own, a VSS and VDD pair every
+9.8576 um from 0.2 um above its lower edge, in place of the core grid's M6
+straps over it. The drop analysis takes a slice's current in at 0.012,
+49.68 and 99.348 um up each of its M5 supply pins, and a strap of each net
+must lie within 0.6 um of those three points. On a regridded copy of the
+routed top the drop is 1.65% on VDD and 1.67% on VSS, against 3.92% in R12.
+The cases worked on this change are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix asked, or reason for none
+     - Covered by
+   * - 21
+     - The drop figures come from a copy in which the new straps lie over
+       the old signal routing. In that copy 2,088 signal wires on M6 overlap
+       a slice strap and 852 more are closer than the 0.072 um that the
+       deck asks beside a wide wire, on 1,524 nets in all. The old routing
+       was made around the core's straps at 10.8 um, which are not where
+       the new straps stand. The copy is therefore not a layout, and its
+       timing, DRC and routing are unknown.
+     - serious
+     - Rebuild the top from the grid stage through routing with the slice
+       grid, and take the drop, timing and DRC on that layout before the
+       pending drop entry is closed.
+     - planned
+   * - 22
+     - The offset and pitch are typed in for a slice 99.36 um tall. On all
+       eight slices the farthest V5 of its own net from a pin end is
+       0.572 um (VDD, lower end) and 0.568 um (VSS, upper end), and at most
+       0.194 um elsewhere. That passes with only 28 nm in hand. The east
+       column passes too, because FN mirrors the slice in x and leaves the
+       heights of the pin ends as they are. If the slice grew by one period
+       of 2.16 um, the upper ends would be 2.7 um (VSS) and 2.3 um (VDD)
+       from their straps, and nothing in the flow would report it. The
+       specification (sections 10.3 and 13) still gives M6 straps at
+       10.8 um joined to the slices' pins.
+     - minor
+     - Derive the offset and pitch in ``flow/top/pdn.tcl`` from the slice
+       view's supply pins, and have the floorplan check in CI fail when a
+       pin end lies more than 0.6 um from a V5 of its net. State the slice
+       grid and the 0.6 um rule, with its reason, in sections 10.3 and 13.
+     - planned
+   * - 23
+     - No finding on spacing or vias. No two supply shapes of different
+       nets on M6 are closer than 0.072 um. The slice straps stay inside the
+       slice outline (VSS from 0.056 um above its lower edge, VDD up to
+       99.308 um), and the core's straps keep the halo of 1 um. Every V5 on
+       the slice pins is ``via5_6_120_288_1_2_58_322``, whose 24 x 288 nm
+       cuts are as long as the 0.288 um strap is wide, and the grid step
+       removed none of the 3,598. A trial with the upper VSS strap at
+       99.064 um had lost the V5 cuts of that strap.
+     - none
+     - The straps keep the core's width of 0.288 um and span every supply
+       pin of the slice in both orientations.
+     - the grid step's log and connectivity check on the copy
+   * - 24
+     - No finding on M6 tracks. At x = 40 um over slice 2 the supply takes
+       144 of the 1,553 M6 tracks, against 120 with the core's straps. The
+       routed top uses at most 550 M6 tracks over one slice row, sampled at
+       x = 10, 40 and 70 um in the west column and 120, 150 and 180 um in
+       the east. The M7 straps, and so the buses' M7 tracks, do not change.
+     - none
+     - The 24 tracks lost leave ample room, although the top must still be
+       routed again (finding 21).
+     - the re-routed top (planned)
+
+3.3  Output split in the slice
+------------------------------
+
+The slice's final stage moves the loads inside the slice off each output
+port's net onto a ``BUFx2`` fed from the port buffer's input, so that the
+port buffer drives the port's wire alone. In the gated build 163 ports were
+split. Their moved loads are 138 write data pins of the history SRAM, 21
+inverters and, on the four ``scan_out`` ports, the functional gates behind
+the last flop of each chain. R14 names the checkpoint SRAM's data inputs,
+but the loads are the history SRAM's. The cases worked on this change are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix asked, or reason for none
+     - Covered by
+   * - 25
+     - The stage's ``routed`` timing line is now read on a layout with open
+       nets. After the 424 port buffers and the 163 splits, extraction warns
+       that nets are open (RCX-0570) or touch the metal of another net
+       (RCX-0572), with 100 of each printed, because the port nets keep
+       their old wire to the moved pins until the repair routes again. The
+       line ``routed: setup WNS 14.1 ps, hold WNS 1.8 ps`` therefore
+       describes no layout. The figures after the repair (+6.4 ps and
+       +5.2 ps) and the final extraction, after a route with no violation,
+       do.
+     - minor
+     - Quote only the repaired and final figures in runs/, or remove the
+       wires of the changed nets and route them before that report.
+     - runs record of the next slice build
+   * - 26
+     - No finding on a port without a port buffer. The port buffers are
+       added first, on every output that no buffer drives, and the skip
+       list holds inputs only, so every split port has a buffer as its
+       driver. If an output were ever skipped, the split stops the stage
+       with an error instead of splitting at a flop. A port with no load
+       inside the slice is left alone.
+     - none
+     - The error is the right outcome for that case.
+     - the slice's final stage
+   * - 27
+     - No finding on scan. No SI pin is among the moved loads. The four
+       ``scan_out`` ports were split, and their moved loads are functional
+       gates (``XOR2x2``, ``BUFx2``, ``INVx1``), so each chain still ends at
+       its port through the port buffer. A chain that ran through a port
+       net would gain a buffer on that link, which was not exercised.
+     - none
+     - Scan order and the chain ends are unchanged.
+     - the scan shift simulation of the next slice build (not repeated
+       here)
+   * - 28
+     - No finding on hold at the moved loads. The split buffer stands beside
+       the port buffer at the spine edge, so the history SRAM's data pins
+       are now reached through a ``BUFx2`` and the wire back across the
+       slice. The worst hold at any history SRAM input is +22.7 ps at the
+       fast corner, setup there is +244.8 ps, and the final electrical
+       report lists no violation.
+     - none
+     - The added buffer delay only helps hold at these pins.
+     - the slice's routed timing (flow's extraction)
+   * - 29
+     - No finding on the timing view. In the gated build's slow view
+       ``res_dst_tag[0]`` has a pin capacitance of 3.52 fF, the wire from
+       the port buffer to the pin (8.4 fF in R14's build). Whether the top
+       adds this capacitance to the load already counted in the output arc
+       was not checked.
+     - none
+     - R14 found the view 2.9 to 7.7 ps more pessimistic than flat timing
+       on every endpoint into the merge, so any double count is on the safe
+       side.
+     - make view-accuracy (R14)

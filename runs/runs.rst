@@ -34,9 +34,16 @@ is the synthesized standard-cell area.
    R11    rat_top    sign-off   -37.5        -1,068      +3.7       0           0      n/a
    R12    rat_slice  sign-off   +8.4         0           +6.4       0           0      2,962
    R12    rat_top    sign-off   -38.9        -1,369      +4.2       0           0      n/a
+   R14    rat_slice  sign-off   +10.2        0           +6.4       0           0      2,962
+   R14    rat_top    sign-off   +7.9         0           +7.7       0           0      n/a
+   R15    rat_top    sign-off   -20.7        n/a         +7.4       0           n/a    n/a
+   R16    rat_slice  sign-off   +10.2        0           +6.4       0           0      2,962
+   R16    rat_top    sign-off   +4.2         0           +5.1       0           0      n/a
    =====  =========  =========  ===========  ==========  =========  ==========  =====  ===========
 
-The records are ``r01_first_synthesis.rst`` to ``r13_make_signoff.rst``. R09's
+The records are ``r01_first_synthesis.rst`` to ``r16_signoff.rst``. R14's rows
+are slack runs of sign-off alone, and R15's row is the gated slice's top,
+which was reverted. R09's
 clock-tree row is its first tree, with the SRAM clocks on a shared tap.
 Synthesis slack is the tool's figure with ideal clocks and wires by fan-out.
 R03's overflow is that of a trial global route, before the broadcast was

@@ -4,33 +4,33 @@ rat_slice,bench_full_start_ns,188.158
 rat_slice,bench_idle_end_ns,1967.08
 rat_slice,bench_idle_start_ns,1049.68
 rat_slice,bench_ops_per_kcycle,10000
-rat_slice,cell_area_um2,3517.6
+rat_slice,cell_area_um2,3529.56
 rat_slice,core_area_um2,7280.09
 rat_slice,die_area_um2,8455.93
 rat_slice,excepted_endpoints,0
 rat_slice,exceptions,2
-rat_slice,hold_slack_ns,0.006432
+rat_slice,hold_slack_ns,0.006434
 rat_slice,period_ns,0.8333
-rat_slice,power_mw,41.7554
-rat_slice,setup_slack_ns,0.008429
+rat_slice,power_mw,41.761
+rat_slice,setup_slack_ns,0.010176
 rat_slice,synth_cells,21635
 rat_slice,timed_endpoints,12842
-rat_slice,wire_length_um,231585
+rat_slice,wire_length_um,231851
 rat_top,bench_full_end_ns,1022.16
 rat_top,bench_full_start_ns,188.158
 rat_top,bench_idle_end_ns,1967.08
 rat_top,bench_idle_start_ns,1049.68
 rat_top,bench_ops_per_kcycle,10000
-rat_top,cell_area_um2,5010.87
+rat_top,cell_area_um2,5068.52
 rat_top,core_area_um2,90942.8
 rat_top,die_area_um2,90942.8
 rat_top,excepted_endpoints,312
 rat_top,exceptions,14
-rat_top,hold_slack_ns,0.004164
+rat_top,hold_slack_ns,0.005146
 rat_top,max_delays_ns,3.3333
 rat_top,period_ns,0.8333
-rat_top,power_mw,354.017
-rat_top,setup_slack_ns,-0.038885
-rat_top,synth_cells,17367
+rat_top,power_mw,353.907
+rat_top,setup_slack_ns,0.004241
+rat_top,synth_cells,17387
 rat_top,timed_endpoints,25718
-rat_top,wire_length_um,1.06134e+06
+rat_top,wire_length_um,1.05232e+06
