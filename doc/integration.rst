@@ -17,8 +17,8 @@ budgets in the specification. The slice's views are handed off as well, for
 flat timing of both levels and for work on the block itself.
 
 The slice is signed off. The top is not, and section 9 lists what is open.
-Figures below name the run record that made them (R12 is the whole sign-off
-of both levels, R13 the rebuild from a clean checkout). Outline, pins and
+Figures below name the run record that made them (R16 is the whole sign-off
+of both levels on the layouts that are handed off, R12 an earlier one). Outline, pins and
 supply straps were read from the base revision's LEF abstracts by
 ``scripts/block_pins.py``, which ``make handoff-base`` runs.
 
@@ -82,7 +82,8 @@ Fabric   hclk    2.5 ns, asynchronous to clk  10 ns       top only, 120.7 ps
 =======  ======  ===========================  ==========  =========================
 
 Insertion and skew were measured flat across both levels at the slow corner
-(R12), against limits of 650 ps and 120 ps. The top's timing views carry the
+(R12; R16 read 526.6 ps and 30.7 ps for clk), against limits of 650 ps and
+120 ps. The top's timing views carry the
 insertion of each clock as its clock tree path at each corner, so that the
 core's tree can balance the block's registers against its own.
 
@@ -162,9 +163,9 @@ each such crossing (22 rows of 18 straps, 396 points a rail). The drop along
 an M7 strap between two feed points grows with the square of their distance
 (specification, section 13).
 
-The block takes 354.0 mW on the workload (R12), that is about 0.51 A on each
+The block takes 353.9 mW on the workload (R16), that is about 0.51 A on each
 rail at 0.70 V, or 1.3 mA for each feed point on average. Each slice takes
-41.76 mW of it (R12).
+41.76 mW of it (R16), which the top's drop analysis counts explicitly.
 
 The specification limits the static drop to 3% per rail and shares it
 between the levels, because their drops add. Sign-off states the drop as a
@@ -173,10 +174,10 @@ share of 0.70 V (27.5 mV is 3.92%). The measured drops are below.
 ==============  ==============  ============================  ======
 Part            Share of 3%     Measured                      Run
 ==============  ==============  ============================  ======
-Slice           1%              0.69% (4.9 mV) at its M5      R12
+Slice           1%              0.69% (4.86 mV) at its M5     R16
                                 pins
-Top             2%              3.92% (27.5 mV) at            R12
-                                ``u_slice2``, open
+Top             2%              1.65% (11.56 mV) at           R16
+                                ``u_slice2``
 Above M7        core's budget   not analysed, feed points     n/a
                                 taken as ideal
 ==============  ==============  ============================  ======
@@ -294,21 +295,23 @@ the same single set.
 ---------------------------------
 
 The top timed through the slice's models was compared with flat timing of
-both levels' netlists and parasitics (R12). The comparison is below.
+both levels' netlists and sign-off's parasitics (R16). The comparison is
+below.
 
 =================================  ===============  ==========  ======
 Figure                             Through models   Flat        Run
 =================================  ===============  ==========  ======
-Setup slack, func, slow corner     -38.9 ps         -11.1 ps    R12
-Hold slack, worst corner           +4.2 ps (top),   +1.4 ps     R12
+Setup slack, func, slow corner     +4.2 ps          +7.2 ps     R16
+Hold slack, worst corner           +5.1 ps (top),   +1.5 ps     R16
                                    +6.4 ps (slice)
 =================================  ===============  ==========  ======
 
-For setup the models are pessimistic by 27.8 ps on the slices' result paths,
-because a model keeps the slice's output stage at its worst load. For hold
-they are optimistic: the worst hold slack read flat is 2.8 ps below the
-top's own and 5.0 ps below the slice's. A user of the models should keep at
-least 5 ps of hold margin at the block's ports.
+On the 400 paths that leave a slice by its result pins, the model reads
+1.9 to 7.7 ps below flat timing, never above it (R16, ``make
+view-accuracy``). For hold the models are optimistic: the worst hold slack
+read flat is 3.6 ps below the top's own and 4.9 ps below the slice's. A
+user of the models should keep at least 5 ps of hold margin at the block's
+ports.
 
 The top's own models have not been compared with flat timing. They leave out
 the path exceptions that name inner pins (``-to`` or ``-through``), which in
@@ -319,17 +322,11 @@ the shift constraints.
 9  Not signed off
 =================
 
-The slice passes its whole sign-off (SIGNOFF PASS, R12). The following are
-open:
+Both levels pass their whole sign-off (SIGNOFF PASS, R16). The following
+are open:
 
-* The top misses setup by 38.9 ps at the slow corner on the slices' result
-  path down the spine to the merge registers (105 endpoints), and flat timing
-  misses by 11.1 ps on the same paths (R12, R13).
-* The top's static drop is 3.92% (27.5 mV) against its 2% share, so the
-  block's drop exceeds the 3% of the specification (R12).
-* The top's drop analysis counts each slice at its own run's power
-  (41.76 mW). The explicit slice power of the specification, section 13, is
-  not yet used.
+* The top's setup margin at sign-off is 4.2 ps, on the slices' result path
+  down the spine to the merge registers.
 * The ECO revision has no run record yet, and its views are made only once
   its final databases exist.
 * The SPEF files are the flow's own extraction, since sign-off keeps none.
