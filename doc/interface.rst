@@ -213,6 +213,12 @@ the second revision, which restores to the point just after the operation.
 The first revision treats a keep flush as an ordinary flush, and the keep bit
 is carried to every slice with the restore command.
 
+In the second revision a keep flush at (G, s) keeps operation s and
+discards every later one. The destination of operation s stays mapped to
+the new tag that it was given, that tag stays allocated, and the ROB
+releases the prior tag of operation s when it retires G. Operation s has not
+been flushed, so a later flush may name (G, s) again, of either kind.
+
 The flushing group G stays allocated after the flush, even when s is 0 and
 no operation of it survives. The ROB must retire it in order like any other
 group. The next group presented is numbered G + 1.
@@ -356,7 +362,8 @@ of the youngest launched group.
 
 Each group has a slot limit, the number of its slots that still exist. It is
 10 when the group is allocated and becomes s when a flush at (G, s) cuts
-group G. In each walked group the walked slots form a window:
+group G, or s + 1 for a keep flush of the second revision. In each walked
+group the walked slots form a window:
 
 * the upper bound is the slot limit, and in the checkpoint's own group also
   the checkpoint's slot (slots below it are walked);
@@ -376,6 +383,17 @@ group whose window is empty inside that range still counts.
 
 After the restore the chosen checkpoint and every younger one are free, the
 next group number is G + 1, and the slot limit of G is s.
+
+In the second revision a keep flush at (G, s) restores as a flush at the
+point (G, s + 1) would. It chooses the oldest checkpoint at or after
+(G, s + 1), its window in G starts at s + 1, and the slot limit of G becomes
+s + 1. Its checkpoint at (G, s), when it has one, stays allocated. It walks
+no group when a checkpoint stands at (G, s + 1). For s = 9 the point lies
+after every slot of G, so the choice starts from group G + 1, and a
+checkpoint at (G + 1, 0) walks group G with an empty window (n = 1). The
+restore time limit of 6 + n cycles holds with n counted as above, and the
+sequence of section 5.1, STATUS.RESTORING and the FLUSHES and WALKED
+counters follow a keep flush as they follow an ordinary one.
 
 5.3  Requests that meet
 -----------------------
@@ -487,7 +505,9 @@ and is applied at edge e + 3. The checkpoint named by ``rsr_load`` is read at
 the edge after the command and loaded into the map and head at the edge
 after that, before the first step is applied. For the step with
 ``walk_stop`` set, slots from ``rsr_flush_slot`` up to ``walk_limit`` - 1 are
-walked. In every other step slots 0 to ``walk_limit`` - 1 are walked.
+walked, or from ``rsr_flush_slot`` + 1 when ``rsr_flush_keep`` is set in the
+second revision. In every other step slots 0 to ``walk_limit`` - 1 are
+walked.
 
 ``free_count`` is registered and follows every pop, push and walk with a
 delay of one edge.

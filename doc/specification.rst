@@ -775,7 +775,8 @@ from (G, 10), which lies after every slot of G.
 
 One-read restore is a property of the base flush. A keep flush on a
 checkpointed branch walks from the next checkpoint, within the same limit of
-6 cycles plus one per group walked.
+6 cycles plus one per group walked. A keep flush restores in one read only
+where a checkpoint stands at (G, s + 1).
 
 The keep bit is present from the first revision. It is carried in the
 restore command (``rsr_flush_keep``) to a registered input of every slice,
@@ -790,6 +791,90 @@ added, resized or moved by up to 10 um. Macros, the clock tree and the grid
 are frozen. New flops join existing clock leaves and scan chains. The frozen
 design's RTL and scripts stay as they are, and the ECO is a script on its
 database, with the RTL and test changes as a patch.
+
+15.1  Second revision
+---------------------
+
+The second revision's RTL and testbench are copies of ``rtl/`` and ``tb/``
+with the patches ``eco/rtl.patch`` and ``eco/tb.patch`` applied, made in
+``build/eco/`` by ``make eco-sources``. The frozen sources stay as they are,
+so the base revision keeps building. The build stops when a patch does not
+apply exactly.
+
+Both places add the keep bit to the flushing slot, which gives the first
+slot that the flush removes. The keep bit is already registered beside the
+flushing slot at both levels (``u_flush_ctl.flush_keep_q`` and
+``u_walk.flush_keep_q``), so no flop is added.
+
+==================  ===========================================================
+Module              Change
+==================  ===========================================================
+``rat_walk``        a slot of the flushing group is walked from
+                    ``rsr_flush_slot`` + ``rsr_flush_keep`` on
+``rat_flush_ctl``   the first slot removed, s + keep, drives the ring compare,
+                    the exact-checkpoint compare and the new slot limit
+==================  ===========================================================
+
+The base revision already takes the flushing slot to the ring compare and
+to the slot-limit write through one net (``flush_bound``), so the top's
+change is a 4-bit increment in front of that net.
+
+Synthesis of the patched RTL with the base revision's settings gives the
+figures below. A level's total moves by a few hundred cells either way,
+because synthesis maps the whole level again, so the change is counted on
+the logic that it touches. Both levels keep their flops (2,723 in the
+slice and 4,108 in the top's own logic).
+
+==========  ==========  ===============  ==================================================
+Level       Base        Second revision  Changed logic
+==========  ==========  ===============  ==================================================
+Slice       21,635      21,630           window compare in ``rat_walk``, 22 cells in the
+                                         base and 37 in the second revision
+Top, own    17,387      17,604           4-bit increment (about 7 cells) at the loads of
+                                         ``flush_bound``, whose compare and limit logic
+                                         stays as it is
+==========  ==========  ===============  ==================================================
+
+A netlist patch must keep to these figures against the limits of 150 cells
+per slice and 40 at the top. At the top the increment goes in front of the
+existing loads of ``flush_bound``. Copying the top's resynthesized flush
+control instead would replace about 3,000 cells.
+
+The reference model takes the revision from the plusarg ``+revision=eco``.
+Without it the model restores a keep flush as an ordinary flush, and the
+base revision's results do not change. The second revision's testbench runs
+every run of section 16 with ``+revision=eco``, where about half of the
+flushes that the runs choose are keep flushes, and adds ``+test=keep_flush``
+with the cases below.
+
+* Keep flushes at slot 0, slot 4 and slot 9 that walk from the youngest
+  group.
+* A keep flush on a checkpointed branch with no younger checkpoint, followed
+  by an ordinary flush on the same branch, which restores in one read.
+* Keep flushes that load a checkpoint at (G, s + 1) without a walk, that are
+  bounded by a later checkpoint of the same group, and that start from a
+  checkpoint at (G + 1, 0), at slot 9 and on a branch that writes no
+  register.
+* Design review case A: a keep flush at group 5 slot 4, then an ordinary
+  flush at group 3 slot 0 whose walk passes the cut group, followed by
+  renames that cycle through the slice's free list.
+* Six flushes back to back of both types, each accepted at the edge at
+  which ``rob_flush_ready`` rises.
+* A core reset during a keep walk, a keep flush on the first group after the
+  core reset in the cycle that it is presented, and a keep flush at the
+  first clk edge after a fabric reset ends.
+* Walks from a core reset in which two slots of a group write one entry,
+  for each of the 45 pairs of slots and each of the 16 entries. Every pair
+  is walked as the oldest writer of its entry, so a restore that mixes the
+  prior tags of both slots shows in the map.
+* Random traffic with keep and ordinary flushes.
+
+After each directed keep flush the testbench checks the model's state on
+its own terms: the kept operation's destination maps to its new tag, and
+the slice's next free tag is the one that its first removed write took. The
+run fails on the base revision's RTL, and it fails on the patched RTL when
+the slot limit, the stop compare or the checkpoint choice is left as in the
+base revision.
 
 16  Verification
 ================
@@ -836,8 +921,8 @@ idle power figure.
 Assertions hold in every run. A group accepted at edge t is presented after
 edge t + 4 unless a flush discards it, against the limit of five edges. A
 restore ends within 6 cycles plus one per group walked. The late change has
-its own run with keep flushes on branches and a keep flush followed by an
-ordinary flush through the same group.
+its own run, ``+test=keep_flush``, with keep flushes on branches and a keep
+flush followed by an ordinary flush through the same group (section 15.1).
 
 The testbench also runs on the synthesized and routed netlists of both
 levels, including ``+test=review_reset`` from random start states. A short

@@ -127,13 +127,24 @@ package rat_model_pkg;
         int        ckpt_loads [CHECKPOINTS];
         int        reused_loads;
 
+        // The second revision (+revision=eco) gives the keep flush its
+        // meaning. The base revision restores it as an ordinary flush.
+        bit        eco_revision;
+        int        keep_walks;
+
         // last restore
         int        last_n;
+        bit        last_keep;
         int        last_ckpt;
         int        last_returned [SLICES];
         string     last_detail;
 
         function new();
+            string revision = "base";
+            void'($value$plusargs("revision=%s", revision));
+            if (revision != "base" && revision != "eco") $fatal(1, "model: unknown revision %s", revision);
+            eco_revision = (revision == "eco");
+            keep_walks   = 0;
             for (int c = 0; c < CHECKPOINTS; c++) begin
                 ckpt_uses[c]  = 0;
                 ckpt_loads[c] = 0;
@@ -156,6 +167,7 @@ package rat_model_pkg;
             ckpt_next  = 0;
             ckpt_alloc = 0;
             last_n     = 0;
+            last_keep  = 0;
             last_ckpt  = -1;
         endfunction
 
@@ -264,8 +276,11 @@ package rat_model_pkg;
         // The result is the number of history groups walked. The state is
         // undone operation by operation, and the same state is computed
         // again from the chosen checkpoint and the windowed walk, so that
-        // the two readings of the restore rules check each other.
-        function int flush(rat_group target, int slot, longint at_edge, output string trouble);
+        // the two readings of the restore rules check each other. The
+        // bound is the first slot removed, one past the flushing slot for a
+        // keep flush of the second revision.
+        function int flush(rat_group target, int slot, longint at_edge, output string trouble, input bit keep = 0);
+            int       bound;
             int       first;
             int       youngest;
             int       chosen_k;
@@ -277,6 +292,7 @@ package rat_model_pkg;
             int       walk_head [SLICES];
 
             trouble = "";
+            bound = (eco_revision && keep) ? slot + 1 : slot;
             first = find(target);
             if (first < 0) begin
                 trouble = $sformatf("flush names %s, which is not allocated", target.describe());
@@ -294,12 +310,12 @@ package rat_model_pkg;
                 end
             end
 
-            // oldest checkpoint at or after the flush point
+            // oldest checkpoint at or after the bound
             chosen_k = -1;
             chosen_c = -1;
             for (int k = first; k <= youngest && chosen_k < 0; k++) begin
                 for (int c = 0; c < live[k].ckpt_count; c++) begin
-                    if (k > first || live[k].ckpt_slot[c] >= slot) begin
+                    if (k > first || live[k].ckpt_slot[c] >= bound) begin
                         chosen_k = k;
                         chosen_c = c;
                         break;
@@ -308,7 +324,7 @@ package rat_model_pkg;
             end
 
             // groups walked
-            if (chosen_k == first && live[first].ckpt_slot[chosen_c] == slot) begin
+            if (chosen_k == first && live[first].ckpt_slot[chosen_c] == bound) begin
                 start_k = first - 1;
             end else if (chosen_k >= 0) begin
                 start_k = (live[chosen_k].ckpt_slot[chosen_c] == 0) ? chosen_k - 1 : chosen_k;
@@ -316,8 +332,8 @@ package rat_model_pkg;
                 start_k = youngest;
             end
             n = start_k - first + 1;
-            last_detail = $sformatf("flush at seq %0d slot %0d, checkpoint %s, start seq %0d, youngest launched seq %0d, youngest allocated seq %0d",
-                                    target.seq, slot,
+            last_detail = $sformatf("%sflush at seq %0d slot %0d, checkpoint %s, start seq %0d, youngest launched seq %0d, youngest allocated seq %0d",
+                                    (bound > slot) ? "keep " : "", target.seq, slot,
                                     (chosen_k >= 0) ? $sformatf("%0d at seq %0d slot %0d", live[chosen_k].ckpt_id[chosen_c], live[chosen_k].seq, live[chosen_k].ckpt_slot[chosen_c]) : "none",
                                     live[first].seq + n - 1, live[youngest].seq, live[live.size()-1].seq);
 
@@ -331,7 +347,7 @@ package rat_model_pkg;
             for (int k = start_k; k >= first; k--) begin
                 rat_group g = live[k];
                 int upper = g.limit;
-                int lower = (k == first) ? slot : 0;
+                int lower = (k == first) ? bound : 0;
                 if (k == chosen_k && live[k].ckpt_slot[chosen_c] < upper) upper = live[k].ckpt_slot[chosen_c];
                 for (int i = upper - 1; i >= lower; i--) begin
                     if (g.writes(i)) begin
@@ -347,7 +363,7 @@ package rat_model_pkg;
             for (int k = live.size() - 1; k > first; k--) begin
                 if (live[k].renamed) undo(live[k], 0);
             end
-            undo(target, slot);
+            undo(target, bound);
             for (int s = 0; s < SLICES; s++) last_returned[s] = last_returned[s] - head[s];
 
             for (int s = 0; s < SLICES; s++) begin
@@ -361,11 +377,11 @@ package rat_model_pkg;
                 end
             end
 
-            // checkpoints at and after the flush point are free again
+            // checkpoints at and after the bound are free again
             freed = 0;
             for (int k = first + 1; k < live.size(); k++) freed += live[k].ckpt_count;
             for (int c = target.ckpt_count - 1; c >= 0; c--) begin
-                if (target.ckpt_slot[c] >= slot) begin
+                if (target.ckpt_slot[c] >= bound) begin
                     freed++;
                     target.ckpt_count--;
                 end
@@ -385,9 +401,11 @@ package rat_model_pkg;
             end
 
             while (live.size() > first + 1) void'(live.pop_back());
-            target.limit = slot;
+            target.limit = bound;
             next_seq     = target.seq + 1;
             last_n       = n;
+            last_keep    = bound > slot;
+            if (last_keep && n > 0) keep_walks++;
             return n;
         endfunction
 
