@@ -139,8 +139,9 @@ yet.
      - No fix. The requirements define the change as the stop compare and
        the checkpoint choice, a destination bit per checkpoint would be 64
        flops unused in the base revision, and the restore limit still holds.
-     - keep flushes on branches in the late change's testbench run, with the
-       restore-time assertion (planned)
+     - keep flushes on branches in ``+test=keep_flush`` of the second
+       revision, with the restore-time assertion (function checks of
+       ``signoff/rat_slice_eco.toml`` and ``signoff/rat_top_eco.toml``)
    * - 14
      - About 850 slice pins on a 90 um edge took 90% of the two-track slots
        on M4.
@@ -185,8 +186,9 @@ below, lettered to keep them apart from the first review.
      - The slot limit is the number of surviving slots, the flushing slot
        for an ordinary flush and one more for a keep flush. This is a third
        change of the late change and counts against its cell limits.
-     - the late change's testbench run, with a keep flush followed by an
-       ordinary flush through the same group (planned)
+     - ``+test=keep_flush`` of the second revision, with a keep flush at
+       group 5 slot 4 followed by an ordinary flush at group 3 slot 0, which
+       fails with the base revision's slot limit
    * - B
      - A flush at slot 0 leaves its group with no operation, and the plan
        did not say whether the ROB still retires it. A ROB that drops it
@@ -203,9 +205,9 @@ below, lettered to keep them apart from the first review.
      - The first revision carries the keep bit in the restore command to a
        registered input of every slice and keeps that register through
        synthesis.
-     - the slice's port list, already in the interface specification
-       (section 6.3), then the synthesis keep list and the late change's
-       run (planned)
+     - the slice's port list (interface specification, section 6.3), the
+       synthesis keep list, and ``+test=keep_flush`` of the second revision,
+       whose walk reads the registered bit
    * - D
      - The top's IR-drop analysis had no current for the slices, whose
        SRAMs alone draw 8 x 14 = 112 mW.

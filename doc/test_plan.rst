@@ -280,8 +280,10 @@ numbers, checkpoints and tags are free with a margin for the block's own
 accounting, and the liveness check only with a wider margin. Counter and
 STATUS reads are judged within a window of a few edges unless traffic has
 stopped. Flushes name valid operations only. Reads of STATUS_CLEAR are not
-issued, since their result is not specified. The keep flush is tested as an
-ordinary flush, which is what this revision does.
+issued, since their result is not specified. The base revision's runs test
+the keep flush as an ordinary flush, which is what that revision does. The
+second revision (specification, section 15.1) adds ``+test=keep_flush``
+and runs every test with ``+revision=eco``.
 
 The run of ``+test=reset_both`` on stitched netlists, open until now, was
 made by the scan shift simulation (section 4) on the final netlists of both
