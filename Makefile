@@ -257,6 +257,12 @@ image-top: $(TOP_DIR)/final.odb
 	TOP_DEF=$(TOP_DIR)/final.def TOP_IMAGE=$(TOP_DIR)/final.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/top/image.tcl > $(TOP_DIR)/image.log 2>&1
 
+# The README's floorplan picture, from both final DEFs
+floorplan-picture: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
+	python3 scripts/floorplan_picture.py --top-def $(TOP_DIR)/final.def \
+	    --slice-def $(SLICE_DIR)/final.def --lef $(SLICE_LEF) $(SRAM_LEFS) \
+	    --north 21.6 --south 38.88 --scale 0.8 --out runs/pictures/rat_floorplan.svg
+
 early-top: $(TOP_DIR)/place.odb
 	signoff run signoff/rat_top.toml --early $(TOP_DIR)/place.def
 
