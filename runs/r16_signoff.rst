@@ -74,10 +74,36 @@ signoff-parasitics`` keeps, since a whole run does not. Idle power still
 reads the layout tool's own extraction. A slice alone idles at 21.5% of its
 full load.
 
-3  Not run
+3  make signoff and CI from clean checkouts
+==========================================
+
+``make signoff`` ran in a clean clone of commit ``f51f040`` (the sources of
+``a955544``, with documents only changed), with an empty home folder and an
+empty ``build/``, beside a CI run on the same machine. It rebuilt both
+levels, signed both off and ran every own check:
+
+.. code-block:: text
+
+   SIGNOFF PASS rat_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rat_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat slow func: setup WNS 7.2 ps, TNS 0.0 ps, hold WNS 21.0 ps, propagated clocks
+   view_accuracy: 400 endpoints, model minus flat from -7.7 to -1.9 ps
+   slice_power: top loads each slice with 41.7610 mW, the slice's run gives 41.7610 mW
+   signoff: 16 passed, 0 failed
+
+It took 87 minutes. The lock check is not applicable in a clone without the
+locked files beside it, as in R13; the top's record check passed against
+``runs/signoff.csv``. Its figures equal those above.
+
+``.ci/run`` passed in clean clones twice: on ``a955544`` (``ci: 17 passed,
+0 failed``, wall time 27 min 54 s, alone on the machine) and on ``9e5a2b2``,
+which adds the late change's patches and the model's revision (``ci: 17
+passed, 0 failed``, 31 min 19 s beside ``make signoff``). The serial CI of
+R13 took about 80 minutes.
+
+4  Not run
 ==========
 
-``make signoff`` was not run from a clean checkout on this commit in this
-record; the steps ran one by one on the working build. The slice's scan
-shift and the top's drop were not rerun after the top's SLVT swap, which
-touches neither.
+The slice's scan shift and the top's drop were not rerun on the working
+build after the top's SLVT swap, which touches neither; the clean run above
+ran both on the final layouts.
