@@ -804,41 +804,48 @@ apply exactly.
 Both places add the keep bit to the flushing slot, which gives the first
 slot that the flush removes. The keep bit is already registered beside the
 flushing slot at both levels (``u_flush_ctl.flush_keep_q`` and
-``u_walk.flush_keep_q``), so no flop is added.
+``u_walk.flush_keep_q``).
 
 ==================  ===========================================================
 Module              Change
 ==================  ===========================================================
 ``rat_walk``        a slot of the flushing group is walked from
                     ``rsr_flush_slot`` + ``rsr_flush_keep`` on
-``rat_flush_ctl``   the first slot removed, s + keep, drives the ring compare,
-                    the exact-checkpoint compare and the new slot limit
+``rat_flush_ctl``   the first slot removed, s + keep, is registered at
+                    acceptance as ``flush_bound_q`` and drives the ring
+                    compare, the exact-checkpoint compare and the new slot
+                    limit
 ==================  ===========================================================
 
 The base revision already takes the flushing slot to the ring compare and
-to the slot-limit write through one net (``flush_bound``), so the top's
-change is a 4-bit increment in front of that net.
+to the slot-limit write through one net (``flush_bound``). On the base
+layout the ring compare has about 60 ps to spare behind ``flush_slot_q``,
+which is too little for an adder, so the top adds the sum ahead of four new
+flops (``flush_bound_q``) that load with the slot register and take over
+its loads. ``rsr_flush_slot`` stays the raw slot, because each slice adds
+the keep bit itself. In the slice the stop compare has over 300 ps to
+spare, and the sum sits between ``flush_slot_q`` and the compare.
 
 Synthesis of the patched RTL with the base revision's settings gives the
 figures below. A level's total moves by a few hundred cells either way,
 because synthesis maps the whole level again, so the change is counted on
-the logic that it touches. Both levels keep their flops (2,723 in the
-slice and 4,108 in the top's own logic).
+the logic that it touches. The slice keeps its 2,723 flops, and the top's
+own logic goes from 4,108 flops to 4,112.
 
 ==========  ==========  ===============  ==================================================
 Level       Base        Second revision  Changed logic
 ==========  ==========  ===============  ==================================================
 Slice       21,635      21,630           window compare in ``rat_walk``, 22 cells in the
                                          base and 37 in the second revision
-Top, own    17,387      17,604           4-bit increment (about 7 cells) at the loads of
-                                         ``flush_bound``, whose compare and limit logic
-                                         stays as it is
+Top, own    17,387      17,424           4-bit increment (about 8 cells) and four flops
+                                         ahead of the loads of ``flush_bound``, whose
+                                         compare and limit logic stays as it is
 ==========  ==========  ===============  ==================================================
 
 A netlist patch must keep to these figures against the limits of 150 cells
-per slice and 40 at the top. At the top the increment goes in front of the
-existing loads of ``flush_bound``. Copying the top's resynthesized flush
-control instead would replace about 3,000 cells.
+per slice and 40 at the top. At the top the increment and its flops go in
+front of the existing loads of ``flush_bound``. Copying the top's
+resynthesized flush control instead would replace about 3,000 cells.
 
 The reference model takes the revision from the plusarg ``+revision=eco``.
 Without it the model restores a keep flush as an ordinary flush, and the

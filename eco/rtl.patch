@@ -4,7 +4,19 @@
 
 --- a/rtl/rat_flush_ctl.v
 +++ b/rtl/rat_flush_ctl.v
-@@ -136,10 +136,10 @@
+@@ -113,6 +113,7 @@
+     reg [GROUP_W-1:0] flush_group_q;
+     reg [3:0]         flush_slot_q;
+     reg               flush_keep_q;
++    reg [3:0]         flush_bound_q;
+     reg [SEQ_W-1:0]   reference_q;
+ 
+     wire accept = rob_flush_valid & flush_ready_q;
+@@ -133,13 +134,15 @@
+         flush_group_q <= rob_flush_group;
+         flush_slot_q  <= rob_flush_slot;
+         flush_keep_q  <= rob_flush_keep;
++        flush_bound_q <= rob_flush_slot + {3'b000, rob_flush_keep};
          reference_q   <= oldest_group;
      end
  
@@ -14,8 +26,9 @@
 -    wire [3:0] flush_bound = flush_slot_q;
 +    // First slot that the flush removes, the one after the flushing slot
 +    // for a keep flush. It sets both the checkpoint choice and the new slot
-+    // limit of the flushing group.
-+    wire [3:0] flush_bound = flush_slot_q + {3'b000, flush_keep_q};
++    // limit of the flushing group. The sum is taken ahead of the register,
++    // because the ring compare has no room for an adder behind it.
++    wire [3:0] flush_bound = flush_bound_q;
  
      reg compare_q;
      reg choose_q;
