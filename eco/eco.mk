@@ -47,8 +47,8 @@ eco-sources: $(ECO_RTL)/patched $(ECO_TB)/patched
 # ----------------------------------------------------------------------------
 
 # Same settings as the base revision. The top reads the slice's slow view
-# named by ECO_SLICE_LIB, the base slice's until the slice's ECO layout
-# writes its own.
+# named by ECO_SLICE_LIB, the base slice's, whose ports and timing arcs the
+# slice's ECO keeps.
 ECO_SYNTH     := $(ECO_BUILD)/synth
 ECO_SLICE_LIB ?= $(SLICE_LIB_SLOW)
 
@@ -96,3 +96,60 @@ function-top-eco: eco-sources
 	    --out $(BUILD)/signoff/rat_top_eco.function
 
 function-eco: function-slice-eco function-top-eco
+
+# ----------------------------------------------------------------------------
+# ECO layouts
+# ----------------------------------------------------------------------------
+
+# Each level's ECO is a stage on the base revision's final database, which
+# make keeps building as it is. The top's ECO stands on the views of the
+# slice's ECO layout.
+ECO_SLICE_DIR := $(ECO_BUILD)/rat_slice
+ECO_TOP_DIR   := $(ECO_BUILD)/rat_top
+ECO_SCRIPTS   := eco/common.tcl flow/common/route.tcl
+
+ECO_SLICE_VIEWS := $(ECO_SLICE_DIR)/rat_slice.lef \
+                   $(addprefix $(ECO_SLICE_DIR)/rat_slice_,slow.lib typical.lib fast.lib)
+ECO_SLICE_ENV   := SLICE_LEF=$(ECO_SLICE_DIR)/rat_slice.lef \
+                   SLICE_LIB_SLOW=$(ECO_SLICE_DIR)/rat_slice_slow.lib \
+                   SLICE_LIB_FAST=$(ECO_SLICE_DIR)/rat_slice_fast.lib
+
+$(ECO_SLICE_DIR)/final.sha256: FORCE
+	$(call stamp,$(SLICE_DIR)/final.odb eco/slice.tcl $(ECO_SCRIPTS) $(SLICE_FLOW))
+
+$(ECO_TOP_DIR)/final.sha256: FORCE
+	$(call stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/scan_chains.tsv eco/top.tcl $(ECO_SCRIPTS) \
+	    flow/top/settings.tcl $(TOP_SDCS) $(ECO_SLICE_VIEWS) tools/tools.mk)
+
+$(ECO_SLICE_DIR)/final.sha256: $(SLICE_DIR)/final.odb
+$(ECO_TOP_DIR)/final.sha256:   $(TOP_DIR)/final.odb $(ECO_SLICE_VIEWS)
+
+$(ECO_SLICE_DIR)/final.odb: $(ECO_SLICE_DIR)/final.sha256
+	$(call logged,SLICE_BUILD_DIR=$(SLICE_DIR) ECO_DIR=$(ECO_SLICE_DIR) $(PNR) eco/slice.tcl,$(ECO_SLICE_DIR)/eco.log)
+	@grep -h "^eco: [a-z]* WNS" $(ECO_SLICE_DIR)/eco.log
+
+$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/final.sha256
+	$(call logged,TOP_BUILD_DIR=$(TOP_DIR) ECO_DIR=$(ECO_TOP_DIR) $(ECO_SLICE_ENV) $(PNR) eco/top.tcl,$(ECO_TOP_DIR)/eco.log)
+	@grep -h "^[a-z]*: setup WNS" $(ECO_TOP_DIR)/eco.log
+
+# Slice views, one a session, from the ECO layout
+$(ECO_SLICE_VIEWS) &: $(ECO_SLICE_DIR)/final.odb flow/slice/views.tcl
+	$(call logged,SLICE_BUILD_DIR=$(ECO_SLICE_DIR) STAGE=final VIEW=lef $(PNR) flow/slice/views.tcl,$(ECO_SLICE_DIR)/views.lef.log)
+	$(call logged,SLICE_BUILD_DIR=$(ECO_SLICE_DIR) STAGE=final VIEW=slow $(PNR) flow/slice/views.tcl,$(ECO_SLICE_DIR)/views.slow.log)
+	$(call logged,SLICE_BUILD_DIR=$(ECO_SLICE_DIR) STAGE=final VIEW=typical $(PNR) flow/slice/views.tcl,$(ECO_SLICE_DIR)/views.typical.log)
+	$(call logged,SLICE_BUILD_DIR=$(ECO_SLICE_DIR) STAGE=final VIEW=fast $(PNR) flow/slice/views.tcl,$(ECO_SLICE_DIR)/views.fast.log)
+
+$(ECO_SLICE_DIR)/rat_slice.gds: $(ECO_SLICE_DIR)/final.odb flow/common/stream.py
+	$(call logged,$(STREAM) --def $(ECO_SLICE_DIR)/final.def \
+	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) \
+	    --gds $(CELL_GDS) --out $@,$(ECO_SLICE_DIR)/stream.log)
+
+$(ECO_TOP_DIR)/rat_top.gds: $(ECO_TOP_DIR)/final.odb $(ECO_SLICE_DIR)/rat_slice.gds flow/common/stream.py
+	$(call logged,$(STREAM) --def $(ECO_TOP_DIR)/final.def \
+	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(ECO_SLICE_DIR)/rat_slice.lef \
+	    --gds $(CELL_GDS) $(ECO_SLICE_DIR)/rat_slice.gds --out $@,$(ECO_TOP_DIR)/stream.log)
+
+.PHONY: eco-slice eco-top eco-layout
+eco-slice:  $(ECO_SLICE_DIR)/rat_slice.gds $(ECO_SLICE_VIEWS)
+eco-top:    $(ECO_TOP_DIR)/rat_top.gds
+eco-layout: eco-slice eco-top
