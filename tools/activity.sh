@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 out=${1:?usage: tools/activity.sh OUT_DIR}
 seed=${SEED:-1}
-design=designs/rat_top.json
+design=${ACTIVITY_DESIGN:-designs/rat_top.json}
 mkdir -p "$out"
 rm -f "$out"/windows.tsv "$out"/full.saif "$out"/idle.saif
 
@@ -39,11 +39,16 @@ while read -r line; do
     esac
 done < "$sources"
 
+# The workload run keeps the plusargs that the design gives it, such as the
+# revision of the reference model.
+workload=$(jq -r '[.bench.plusargs[] | select(split(" ")[0] == "+test=workload")] | if length == 1 then .[0] else empty end' "$design")
+[ -n "$workload" ] || fail "no single workload run in $design"
+
 simulate() {
     local log=$1
     shift
     poppy sim -f "$sources" --top rat_tb --timescale "$timescale" --seed "$seed" \
-        +test=workload --status "$log.status" --status-ended "$@" > "$log" 2>&1
+        $workload --status "$log.status" --status-ended "$@" > "$log" 2>&1
 }
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,9 @@
 #
 # Usage: tools/scan_sim.sh slice NETLIST
 #        tools/scan_sim.sh top NETLIST SLICE_NETLIST [CHAIN_RECORD]
-# SCAN_WORK names another work folder than build/dft/LEVEL.
+# SCAN_WORK names another work folder than build/dft/LEVEL. SCAN_DESIGN,
+# SCAN_RTL_DIR and SCAN_TB_DIR name another revision's design description
+# and source folders for the reset run than designs/LEVEL.json, rtl and tb.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,6 +33,10 @@ command -v poppy > /dev/null || fail "poppy is not on PATH"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 
 work=${SCAN_WORK:-build/dft/$level}
+design=${SCAN_DESIGN:-designs/$top.json}
+rtl_dir=${SCAN_RTL_DIR:-rtl}
+tb_dir=${SCAN_TB_DIR:-tb}
+[ -f "$design" ] || fail "no design description '$design'"
 mkdir -p "$work"
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 kit_models=()
@@ -135,9 +141,9 @@ echo "scan_sim: $level, $chains chains passed"
 # with the netlist in place of the slices inside the RTL top, or of the
 # whole block.
 {
-    echo +incdir+tb
+    echo +incdir+$tb_dir
     echo +incdir+model
-    echo +incdir+rtl
+    echo +incdir+$rtl_dir
     printf '%s\n' "${kit_models[@]}"
     echo "$work/asap7_flavors.v"
     echo model/cells/ICGx1_ASAP7_75t_R.v
@@ -148,16 +154,24 @@ echo "scan_sim: $level, $chains chains passed"
         echo "$netlist"
     else
         echo "$netlist"
-        echo rtl/rat_clock_gate.v
+        echo $rtl_dir/rat_clock_gate.v
     fi
-    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$top.json
-} > "$work/reset_files.f" || fail "bench files of designs/$top.json"
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design"
+} > "$work/reset_files.f" || fail "bench files of $design"
+
+# The run takes the plusargs that the design gives its reset_both test,
+# such as the revision of the reference model.
+reset_args=$(python3 -c '
+import json, sys
+runs = [run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] if run.split()[0] == "+test=reset_both"]
+print(runs[0] if len(runs) == 1 else "")' "$design")
+[ -n "$reset_args" ] || fail "no single reset_both run in $design"
 
 log=$work/reset_both.log
 timeout 1800 poppy sim -f "$work/reset_files.f" --top rat_tb \
     --threads 4 --build-threads 4 --seed 1 \
     +notimingchecks -sdf tb/scan/rat_scan_tb.sdf \
-    +test=reset_both +seed=1 +period_ns=0.8333 > "$log" 2>&1
+    $reset_args +seed=1 +period_ns=0.8333 > "$log" 2>&1
 status=$?
 grep -E '^reset_both:|^BENCH' "$log"
 [ $status -eq 0 ] || fail "both resets through a shift: simulator exit $status, see $log"
