@@ -281,40 +281,73 @@ check-top: $(TOP_DIR)/place.odb
 	@grep -h "^check" $(TOP_DIR)/check_floorplan.log
 
 # ----------------------------------------------------------------------------
+# Inputs of the project's own checks
+# ----------------------------------------------------------------------------
+
+# The checks below read the base revision. eco/checks.mk runs them again on
+# the ECO revision with these variables set to its folders, and its results
+# land apart from the base revision's.
+CHECK_BUILD       := $(BUILD)
+CHECK_SLICE_DIR   := $(SLICE_DIR)
+CHECK_TOP_DIR     := $(TOP_DIR)
+CHECK_SLICE_SYNTH := $(SLICE_SYNTH)
+CHECK_TOP_SYNTH   := $(TOP_SYNTH)
+CHECK_RTL         := rtl
+CHECK_TB          := tb
+
+# Design description and sign-off configuration of each level
+CHECK_SLICE_NAME  := rat_slice
+CHECK_TOP_NAME    := rat_top
+
+CHECK_SLICE_RTL   := $(patsubst rtl/%,$(CHECK_RTL)/%,$(SLICE_RTL))
+CHECK_TOP_RTL     := $(patsubst rtl/%,$(CHECK_RTL)/%,$(TOP_RTL))
+CHECK_SLICE_LIB   := $(CHECK_SLICE_DIR)/rat_slice_slow.lib
+
+# Slice views in the environment of every layout tool run on the top
+CHECK_SLICE_VIEWS := SLICE_LEF=$(CHECK_SLICE_DIR)/rat_slice.lef SLICE_LIB_SLOW=$(CHECK_SLICE_LIB) \
+    SLICE_LIB_TYPICAL=$(CHECK_SLICE_DIR)/rat_slice_typical.lib
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR := $(CHECK_BUILD)/equiv
 
 .PHONY: equiv-slice equiv-top
-equiv-slice: $(SLICE_DIR)/final.odb
+equiv-slice: $(CHECK_SLICE_DIR)/final.odb
 	@mkdir -p $(EQUIV_DIR)
-	$(call logged,RTL="$(SLICE_RTL)" INCLUDE=$(INCLUDE) CLOCKS=clk STAGES=$(SLICE_SYNTH)/stages \
-	    $(EQUIV_CHECK) rat_slice $(SLICE_DIR)/final.v $(EQUIV_DIR)/rat_slice,$(EQUIV_DIR)/rat_slice.log)
+	$(call logged,RTL="$(CHECK_SLICE_RTL)" INCLUDE=$(CHECK_RTL) CLOCKS=clk STAGES=$(CHECK_SLICE_SYNTH)/stages \
+	    $(EQUIV_CHECK) rat_slice $(CHECK_SLICE_DIR)/final.v $(EQUIV_DIR)/rat_slice,$(EQUIV_DIR)/rat_slice.log)
 	@grep -h "^equivalence:" $(EQUIV_DIR)/rat_slice.log
 
-equiv-top: $(TOP_DIR)/final.odb $(SLICE_LIB_SLOW)
+equiv-top: $(CHECK_TOP_DIR)/final.odb $(CHECK_SLICE_LIB)
 	@mkdir -p $(EQUIV_DIR)
-	$(call logged,RTL="$(TOP_RTL)" INCLUDE=$(INCLUDE) CLOCKS="clk hclk" BLOCK_LIBS=$(SLICE_LIB_SLOW) \
-	    STAGES=$(TOP_SYNTH)/stages $(EQUIV_CHECK) rat_top $(TOP_DIR)/final.v $(EQUIV_DIR)/rat_top,$(EQUIV_DIR)/rat_top.log)
+	$(call logged,RTL="$(CHECK_TOP_RTL)" INCLUDE=$(CHECK_RTL) CLOCKS="clk hclk" BLOCK_LIBS=$(CHECK_SLICE_LIB) \
+	    STAGES=$(CHECK_TOP_SYNTH)/stages $(EQUIV_CHECK) rat_top $(CHECK_TOP_DIR)/final.v $(EQUIV_DIR)/rat_top,$(EQUIV_DIR)/rat_top.log)
 	@grep -h "^equivalence:" $(EQUIV_DIR)/rat_top.log
 
 # ----------------------------------------------------------------------------
 # Idle power and flat timing
 # ----------------------------------------------------------------------------
 
+# Sign-off's netlists and parasitics of each level (make signoff-parasitics)
+PARASITICS_SLICE := $(BUILD)/signoff/$(CHECK_SLICE_NAME).parasitics
+PARASITICS_TOP   := $(BUILD)/signoff/$(CHECK_TOP_NAME).parasitics
+
 # Idle against full-load standard-cell power from the workload's two windows,
 # on the final layouts with their own extraction unless POWER_ARGS names
-# other inputs
-FLAT_LAYOUT := $(BUILD)/power/flat
+# other inputs. The activity comes from the level's own RTL and bench.
+POWER_DIR   := $(CHECK_BUILD)/power
+FLAT_LAYOUT := $(POWER_DIR)/flat
 POWER_ARGS  := --clock-tree-built \
-    --slice-design $(SLICE_DIR)/final.odb --slice-spef $(FLAT_LAYOUT)/rat_slice.spef \
-    --top-design $(TOP_DIR)/final.odb --top-spef $(FLAT_LAYOUT)/rat_top.spef
+    --slice-design $(CHECK_SLICE_DIR)/final.odb --slice-spef $(FLAT_LAYOUT)/rat_slice.spef \
+    --top-design $(CHECK_TOP_DIR)/final.odb --top-spef $(FLAT_LAYOUT)/rat_top.spef
 
 .PHONY: power-idle flat-timing flat-layout flat-timing-layout
 power-idle: flat-layout
-	@mkdir -p $(BUILD)/power
-	PNR="$(PNR)" python3 scripts/idle_power.py --out $(BUILD)/power $(POWER_ARGS)
+	@mkdir -p $(POWER_DIR)
+	$(CHECK_SLICE_VIEWS) ACTIVITY_DESIGN=designs/$(CHECK_TOP_NAME).json PNR="$(PNR)" \
+	    python3 scripts/idle_power.py --out $(POWER_DIR) $(POWER_ARGS)
 
 # Flat timing and the clock trees across both levels, one corner and mode a
 # session, from sign-off's netlists and SPEF (make signoff-parasitics)
@@ -324,12 +357,21 @@ FLAT_MODES   := func shift
 FLAT_INPUTS  :=
 
 flat-timing:
-	@mkdir -p $(BUILD)/power
+	@mkdir -p $(POWER_DIR)
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
+	    case $$corner in \
+	        slow) spef=SS ;; \
+	        fast) spef=FF ;; \
+	        *)    echo "flat-timing: no parasitics of corner $$corner"; exit 1 ;; \
+	    esac; \
 	    for mode in $(FLAT_MODES); do \
-	        log=$(BUILD)/power/flat.$$corner.$$mode.log; \
-	        env $(FLAT_INPUTS) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	        log=$(POWER_DIR)/flat.$$corner.$$mode.log; \
+	        env FLAT_REPORTS=$(FLAT_LAYOUT)/reports \
+	            FLAT_SLICE_NETLIST=$(PARASITICS_SLICE)/layout/final.v FLAT_TOP_NETLIST=$(PARASITICS_TOP)/layout/final.v \
+	            FLAT_SLICE_SPEF=$(PARASITICS_SLICE)/parasitics/$$spef.spef \
+	            FLAT_TOP_SPEF=$(PARASITICS_TOP)/parasitics/$$spef.spef \
+	            $(FLAT_INPUTS) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	            $(PNR) flow/flat/flat_timing.tcl > $$log 2>&1 || status=1; \
 	        grep -h "^flat" $$log || { echo "flat-timing: no figures in $$log"; status=1; }; \
 	    done; \
@@ -340,24 +382,24 @@ flat-timing:
 # own whole sign-off run
 .PHONY: slice-power-entry
 slice-power-entry:
-	python3 scripts/slice_power_entry.py --entry signoff/rat_top.slices.toml \
-	    --report $(BUILD)/signoff/rat_slice/report.json
+	python3 scripts/slice_power_entry.py --entry signoff/$(CHECK_TOP_NAME).slices.toml \
+	    --report $(BUILD)/signoff/$(CHECK_SLICE_NAME)/report.json
 
 # The slices' timing model against flat timing on the paths from the
 # slices to the merge, endpoint by endpoint, on the sign-off netlists and
 # slow-corner parasitics
-VIEW_DIR    := $(BUILD)/views
-VIEW_INPUTS := FLAT_SLICE_NETLIST=$(BUILD)/signoff/rat_slice.parasitics/layout/final.v \
-    FLAT_TOP_NETLIST=$(BUILD)/signoff/rat_top.parasitics/layout/final.v \
-    FLAT_SLICE_SPEF=$(BUILD)/signoff/rat_slice.parasitics/parasitics/SS.spef \
-    FLAT_TOP_SPEF=$(BUILD)/signoff/rat_top.parasitics/parasitics/SS.spef SLICE_LIB_VIEW=$(SLICE_LIB_SLOW)
+VIEW_DIR    := $(CHECK_BUILD)/views
+VIEW_INPUTS := FLAT_SLICE_NETLIST=$(PARASITICS_SLICE)/layout/final.v \
+    FLAT_TOP_NETLIST=$(PARASITICS_TOP)/layout/final.v \
+    FLAT_SLICE_SPEF=$(PARASITICS_SLICE)/parasitics/SS.spef \
+    FLAT_TOP_SPEF=$(PARASITICS_TOP)/parasitics/SS.spef SLICE_LIB_VIEW=$(CHECK_SLICE_LIB)
 
 # Sign-off's netlists and parasitics of both final layouts, which a whole
 # run does not keep, for flat timing and the model's accuracy
 .PHONY: signoff-parasitics
 signoff-parasitics:
-	signoff run signoff/rat_slice.toml -j 4 --only parasitics --out $(BUILD)/signoff/rat_slice.parasitics
-	signoff run signoff/rat_top.toml -j 4 --only parasitics --out $(BUILD)/signoff/rat_top.parasitics
+	signoff run signoff/$(CHECK_SLICE_NAME).toml -j 4 --only parasitics --out $(PARASITICS_SLICE)
+	signoff run signoff/$(CHECK_TOP_NAME).toml -j 4 --only parasitics --out $(PARASITICS_TOP)
 
 .PHONY: view-accuracy
 view-accuracy:
@@ -370,12 +412,12 @@ view-accuracy:
 
 # Netlists and extracted parasitics of the final layouts, written by the
 # layout tool, for the power and the flat timing before sign-off has run
-flat-layout: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
+flat-layout: $(CHECK_SLICE_DIR)/final.odb $(CHECK_TOP_DIR)/final.odb
 	@mkdir -p $(FLAT_LAYOUT)
-	$(call logged,FLAT_LEVEL=rat_slice FLAT_DATABASE=$(SLICE_DIR)/final.odb FLAT_OUT=$(FLAT_LAYOUT) \
+	$(call logged,FLAT_LEVEL=rat_slice FLAT_DATABASE=$(CHECK_SLICE_DIR)/final.odb FLAT_OUT=$(FLAT_LAYOUT) \
 	    $(PNR) flow/flat/write_level.tcl,$(FLAT_LAYOUT)/rat_slice.log)
-	$(call logged,FLAT_LEVEL=rat_top FLAT_DATABASE=$(TOP_DIR)/final.odb FLAT_OUT=$(FLAT_LAYOUT) \
-	    $(PNR) flow/flat/write_level.tcl,$(FLAT_LAYOUT)/rat_top.log)
+	$(call logged,$(CHECK_SLICE_VIEWS) FLAT_LEVEL=rat_top FLAT_DATABASE=$(CHECK_TOP_DIR)/final.odb \
+	    FLAT_OUT=$(FLAT_LAYOUT) $(PNR) flow/flat/write_level.tcl,$(FLAT_LAYOUT)/rat_top.log)
 
 flat-timing-layout: flat-layout
 	$(MAKE) flat-timing FLAT_INPUTS="CLOCK_TREE_BUILT=1 FLAT_REPORTS=$(FLAT_LAYOUT)/reports \
@@ -386,19 +428,25 @@ flat-timing-layout: flat-layout
 # Scan, SLVT share and floorplan figures
 # ----------------------------------------------------------------------------
 
-DFT_DIR            := $(BUILD)/dft
-SCAN_SLICE_NETLIST := $(SLICE_DIR)/final.v
-SCAN_TOP_NETLIST   := $(TOP_DIR)/final.v
+DFT_DIR            := $(CHECK_BUILD)/dft
+SCAN_SLICE_NETLIST := $(CHECK_SLICE_DIR)/final.v
+SCAN_TOP_NETLIST   := $(CHECK_TOP_DIR)/final.v
+
+# The reset run reads the level's bench from its design description, with
+# the includes of the same revision
+scan_bench = SCAN_DESIGN=designs/$(1).json SCAN_RTL_DIR=$(CHECK_RTL) SCAN_TB_DIR=$(CHECK_TB)
 
 .PHONY: scan-sim-slice scan-sim-top slvt-share utilization-slice utilization-top
 scan-sim-slice: $(SCAN_SLICE_NETLIST)
 	@mkdir -p $(DFT_DIR)
-	$(call logged,tools/scan_sim.sh slice $(SCAN_SLICE_NETLIST),$(DFT_DIR)/scan_sim_slice.log)
+	$(call logged,$(call scan_bench,$(CHECK_SLICE_NAME)) SCAN_WORK=$(DFT_DIR)/slice \
+	    tools/scan_sim.sh slice $(SCAN_SLICE_NETLIST),$(DFT_DIR)/scan_sim_slice.log)
 	@grep -h "^scan chain\|^scan_sim" $(DFT_DIR)/scan_sim_slice.log
 
 scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 	@mkdir -p $(DFT_DIR)
-	$(call logged,tools/scan_sim.sh top $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(TOP_DIR)/scan_chains.tsv,$(DFT_DIR)/scan_sim_top.log)
+	$(call logged,$(call scan_bench,$(CHECK_TOP_NAME)) SCAN_WORK=$(DFT_DIR)/top \
+	    tools/scan_sim.sh top $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(CHECK_TOP_DIR)/scan_chains.tsv,$(DFT_DIR)/scan_sim_top.log)
 	@grep -h "^scan chain\|^scan pass\|^scan_sim" $(DFT_DIR)/scan_sim_top.log
 
 slvt-share: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)
@@ -410,24 +458,28 @@ slvt-share: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)
 # hold repair add cells and hold cells join the chains.
 SLICE_STAGE := place
 
-utilization-slice: $(SLICE_DIR)/$(SLICE_STAGE).odb
-	$(call logged,CHECK_LAYOUT=$< $(PNR) flow/check_floorplan.tcl,$(SLICE_DIR)/check_floorplan.$(SLICE_STAGE).log)
-	@grep -h "^check" $(SLICE_DIR)/check_floorplan.$(SLICE_STAGE).log
+utilization-slice: $(CHECK_SLICE_DIR)/$(SLICE_STAGE).odb
+	$(call logged,CHECK_LAYOUT=$< CHECK_STAGE=$(SLICE_STAGE) SLICE_NETLIST=$(CHECK_SLICE_SYNTH)/netlist.v \
+	    $(PNR) flow/check_floorplan.tcl,$(CHECK_SLICE_DIR)/check_floorplan.$(SLICE_STAGE).log)
+	@grep -h "^check" $(CHECK_SLICE_DIR)/check_floorplan.$(SLICE_STAGE).log
 
-utilization-top: $(TOP_DIR)/$(TOP_STAGE).odb
-	$(call logged,UTIL_LAYOUT=$< $(PNR) scripts/utilization.tcl,$(TOP_DIR)/utilization.$(TOP_STAGE).log)
-	@grep -h "^util" $(TOP_DIR)/utilization.$(TOP_STAGE).log
+utilization-top: $(CHECK_TOP_DIR)/$(TOP_STAGE).odb
+	$(call logged,$(CHECK_SLICE_VIEWS) UTIL_LAYOUT=$< $(PNR) scripts/utilization.tcl,$(CHECK_TOP_DIR)/utilization.$(TOP_STAGE).log)
+	@grep -h "^util" $(CHECK_TOP_DIR)/utilization.$(TOP_STAGE).log
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
 # ----------------------------------------------------------------------------
 
-# Four-state simulation of the top from unknown values through both resets
+# Four-state simulation of the top from unknown values through both resets,
+# on the sources that XCHECK_LIST names
+XCHECK_LIST := tb/rat_xcheck.f
+
 .PHONY: xcheck
-xcheck:
-	@mkdir -p $(BUILD)/xcheck
-	$(call logged,tools/xcheck.sh,$(BUILD)/xcheck/xcheck.log)
-	@grep -h "^xcheck\|^XCHECK" $(BUILD)/xcheck/xcheck.log
+xcheck: $(XCHECK_LIST)
+	@mkdir -p $(CHECK_BUILD)/xcheck
+	$(call logged,XCHECK_FILES=$(XCHECK_LIST) tools/xcheck.sh,$(CHECK_BUILD)/xcheck/xcheck.log)
+	@grep -h "^xcheck\|^XCHECK" $(CHECK_BUILD)/xcheck/xcheck.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -153,3 +153,5 @@ $(ECO_TOP_DIR)/rat_top.gds: $(ECO_TOP_DIR)/final.odb $(ECO_SLICE_DIR)/rat_slice.
 eco-slice:  $(ECO_SLICE_DIR)/rat_slice.gds $(ECO_SLICE_VIEWS)
 eco-top:    $(ECO_TOP_DIR)/rat_top.gds
 eco-layout: eco-slice eco-top
+
+include eco/checks.mk

@@ -5,11 +5,14 @@
 # Reads the layout named by CHECK_LAYOUT (.odb or .def of any stage, default
 # the placed slice) with the slice's settings, prints one line a check and
 # exits 1 if any fails. On a routed layout the same limits hold, and taps,
-# fill and decaps count as neither cells nor density.
+# fill and decaps count as neither cells nor density, except the density
+# east of the history SRAM, a placement bar that the clock tree and hold
+# repair raise. CHECK_STAGE names the layout's stage.
 source flow/slice/settings.tcl
 source flow/common/rows.tcl
 
 set layout [setting CHECK_LAYOUT $build_dir/place.odb]
+set stage  [setting CHECK_STAGE place]
 
 # Limits of the check. The specification gives the starting utilization
 # as 56% with no tolerance (sections 10.1 and 17), so the two points here
@@ -248,9 +251,14 @@ foreach inst [$block getInsts] {
     }
 }
 set east_density [expr {$east_cells / $east_rows}]
-verdict east_density [expr {$east_density <= $east_density_max}] \
-    [format "%.1f%% of the rows east of the history SRAM (limit %.0f%%)" \
-        [expr {100 * $east_density}] [expr {100 * $east_density_max}]]
+set east_text [format "%.1f%% of the rows east of the history SRAM (limit %.0f%%)" \
+    [expr {100 * $east_density}] [expr {100 * $east_density_max}]]
+if {$stage eq "place"} {
+    verdict east_density [expr {$east_density <= $east_density_max}] $east_text
+} else {
+    puts [format "check %-14s %s  %s" east_density "not judged" \
+        "$east_text, a placement bar, on a $stage layout"]
+}
 
 # ----------------------------------------------------------------------------
 # Pins and layers
@@ -337,7 +345,7 @@ proc chain_successor {net out_port {depth 0}} {
         if {![$iterm isInputSignal]} continue
         set cell [$iterm getInst]
         set master [[$cell getMaster] getName]
-        if {![string match BUF* $master] && ![string match INV* $master]} continue
+        if {![regexp {^(BUF|INV|HB)} $master]} continue
         foreach pin [$cell getITerms] {
             if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
                 set found [chain_successor [$pin getNet] $out_port [expr {$depth + 1}]]

@@ -1,0 +1,162 @@
+# ============================================================================
+# checks.mk  Own checks of the ECO revision
+# ============================================================================
+
+# Each check runs the base revision's target in a recursive make on the ECO
+# revision's layouts, sources and sign-off runs, and writes its results to
+# folders of the ECO revision's own.
+ECO_CHECK_INPUTS := CHECK_BUILD=$(ECO_BUILD) CHECK_SLICE_DIR=$(ECO_SLICE_DIR) CHECK_TOP_DIR=$(ECO_TOP_DIR) \
+    CHECK_SLICE_SYNTH=$(ECO_SYNTH)/rat_slice CHECK_TOP_SYNTH=$(ECO_SYNTH)/rat_top \
+    CHECK_RTL=$(ECO_RTL) CHECK_TB=$(ECO_TB) CHECK_SLICE_NAME=rat_slice_eco CHECK_TOP_NAME=rat_top_eco
+
+# ----------------------------------------------------------------------------
+# Changes against the base layouts
+# ----------------------------------------------------------------------------
+
+# Cells that the ECO may add, resize or move at each level, and the longest
+# move in um
+ECO_MOVES_DIR   := $(ECO_BUILD)/moves
+ECO_SLICE_CELLS := 150
+ECO_TOP_CELLS   := 40
+ECO_MOVE_UM     := 10
+
+.PHONY: eco-moves-slice eco-moves-top eco-moves-selftest
+eco-moves-slice: $(SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/final.odb
+	python3 scripts/eco_moves.py --base $(SLICE_DIR)/final.def --eco $(ECO_SLICE_DIR)/final.def \
+	    --max-changed $(ECO_SLICE_CELLS) --max-move-um $(ECO_MOVE_UM) --report $(ECO_MOVES_DIR)/rat_slice.tsv
+
+eco-moves-top: $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
+	python3 scripts/eco_moves.py --base $(TOP_DIR)/final.def --eco $(ECO_TOP_DIR)/final.def \
+	    --max-changed $(ECO_TOP_CELLS) --max-move-um $(ECO_MOVE_UM) --report $(ECO_MOVES_DIR)/rat_top.tsv
+
+# The script has to pass the base slice's DEF against itself, and fail on a
+# missing file and on copies of the DEF with one cell moved 20 um, with 200
+# cells swapped to their LVT twin, with a place it cannot read, and cut
+# short before the end of its nets.
+ECO_SELFTEST := $(ECO_MOVES_DIR)/selftest
+
+# $(1) case, $(2) DEF taken as the ECO's, $(3) exit code and $(4) last line
+# that the script must give
+define eco_moves_case
+	@status=0; \
+	python3 scripts/eco_moves.py --base $(SLICE_DIR)/final.def --eco $(2) --max-changed $(ECO_SLICE_CELLS) \
+	    --max-move-um $(ECO_MOVE_UM) > $(ECO_SELFTEST)/$(1).log 2>&1 || status=$$?; \
+	verdict=$$(tail -1 $(ECO_SELFTEST)/$(1).log); \
+	if [ $$status -eq $(3) ] && grep -Eq '$(4)' <<< "$$verdict"; then \
+	    echo "eco-moves-selftest: $(1): exit $$status, $$verdict"; \
+	else \
+	    echo "eco-moves-selftest: $(1): exit $$status, $$verdict; expected exit $(3) and '$(4)'"; \
+	    exit 1; \
+	fi
+endef
+
+eco-moves-selftest: $(SLICE_DIR)/final.odb
+	@rm -rf $(ECO_SELFTEST)
+	@mkdir -p $(ECO_SELFTEST)
+	@awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	     /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	     inside && !done && $$1 == "-" && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ && match($$0, /PLACED \( -?[0-9]+ /) { \
+	         split(substr($$0, RSTART, RLENGTH), field, " "); \
+	         $$0 = substr($$0, 1, RSTART - 1) "PLACED ( " (field[3] + 20 * units) " " substr($$0, RSTART + RLENGTH); \
+	         done = 1 } \
+	     { print }' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/moved.def
+	@awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	     inside && count < 200 && $$1 == "-" && $$3 ~ /^[A-Z].*_ASAP7_75t_R$$/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ { \
+	         sub(/_ASAP7_75t_R /, "_ASAP7_75t_L "); count++ } \
+	     { print }' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/resized.def
+	@awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	     inside && !done && $$1 == "-" && /PLACED \(/ { sub(/PLACED \(/, "PLACED ["); done = 1 } \
+	     { print }' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/garbled.def
+	@sed '/^END NETS/,$$d' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/cut.def
+	$(call eco_moves_case,same,$(SLICE_DIR)/final.def,0,^eco_moves: PASS$$)
+	$(call eco_moves_case,moved,$(ECO_SELFTEST)/moved.def,1,^eco_moves: FAIL 1 move over $(ECO_MOVE_UM) um)
+	$(call eco_moves_case,resized,$(ECO_SELFTEST)/resized.def,1,^eco_moves: FAIL 200 cells changed)
+	$(call eco_moves_case,garbled,$(ECO_SELFTEST)/garbled.def,1,^eco_moves: FAIL .*cannot read the place)
+	$(call eco_moves_case,cut,$(ECO_SELFTEST)/cut.def,1,^eco_moves: FAIL .*NETS section not ended)
+	$(call eco_moves_case,missing,$(ECO_SELFTEST)/none.def,1,^eco_moves: FAIL cannot open)
+	@echo "eco-moves-selftest: pass"
+
+# ----------------------------------------------------------------------------
+# Equivalence, scan and four-state checks
+# ----------------------------------------------------------------------------
+
+# The synthesis stages of the patched RTL guide the proofs
+.PHONY: equiv-slice-eco equiv-top-eco scan-sim-slice-eco scan-sim-top-eco xcheck-eco
+equiv-slice-eco: $(ECO_SYNTH)/rat_slice/netlist.v
+	$(MAKE) equiv-slice $(ECO_CHECK_INPUTS)
+
+equiv-top-eco: $(ECO_SYNTH)/rat_top/netlist.v
+	$(MAKE) equiv-top $(ECO_CHECK_INPUTS)
+
+scan-sim-slice-eco: $(ECO_SLICE_DIR)/final.odb eco-sources
+	$(MAKE) scan-sim-slice $(ECO_CHECK_INPUTS)
+
+scan-sim-top-eco: $(ECO_SLICE_DIR)/final.odb $(ECO_TOP_DIR)/final.odb eco-sources
+	$(MAKE) scan-sim-top $(ECO_CHECK_INPUTS)
+
+# The four-state run reads every RTL file from the patched copy, and a bench
+# file from its copy where the bench patch made one
+ECO_XCHECK_LIST := $(ECO_BUILD)/xcheck/rat_xcheck.f
+
+$(ECO_XCHECK_LIST): tb/rat_xcheck.f $(ECO_RTL)/patched $(ECO_TB)/patched
+	@mkdir -p $(@D)
+	@while read -r line; do \
+	    case $$line in \
+	        +incdir+rtl) echo "+incdir+$(ECO_RTL)" ;; \
+	        rtl/*)       echo "$(ECO_RTL)/$${line#rtl/}" ;; \
+	        tb/*)        if [ -f "$(ECO_TB)/$${line#tb/}" ]; then echo "$(ECO_TB)/$${line#tb/}"; else echo "$$line"; fi ;; \
+	        *)           echo "$$line" ;; \
+	    esac; \
+	done < tb/rat_xcheck.f > $@.new
+	@status=0; \
+	while read -r line; do \
+	    case $$line in \
+	        //*|"")    ;; \
+	        +incdir+*) [ -d "$${line#+incdir+}" ] || { echo "xcheck-eco: no folder $${line#+incdir+}"; status=1; } ;; \
+	        *)         [ -f "$$line" ] || { echo "xcheck-eco: no file $$line"; status=1; } ;; \
+	    esac; \
+	done < $@.new; \
+	exit $$status
+	@mv $@.new $@
+	@echo "xcheck-eco: $@ names $$(grep -c '^[^/+]' $@) files, $$(grep -c '^$(ECO_BUILD)/' $@) of them patched copies"
+
+xcheck-eco: $(ECO_XCHECK_LIST)
+	$(MAKE) xcheck $(ECO_CHECK_INPUTS) XCHECK_LIST=$(ECO_XCHECK_LIST)
+
+# ----------------------------------------------------------------------------
+# SLVT share, floorplan figures and power
+# ----------------------------------------------------------------------------
+
+.PHONY: slvt-share-eco utilization-slice-eco utilization-top-eco power-idle-eco
+slvt-share-eco: $(ECO_SLICE_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
+	$(MAKE) slvt-share $(ECO_CHECK_INPUTS)
+
+# The ECO revision has no placed layout, so both levels are measured on the
+# final one. On a routed slice the density east of the history SRAM reads
+# above its placement bar and the chains cannot be traced through the hold
+# cells, so the slice's check fails on those two lines.
+utilization-slice-eco: $(ECO_SYNTH)/rat_slice/netlist.v
+	$(MAKE) utilization-slice $(ECO_CHECK_INPUTS) SLICE_STAGE=final
+
+utilization-top-eco:
+	$(MAKE) utilization-top $(ECO_CHECK_INPUTS) TOP_STAGE=final
+
+power-idle-eco: eco-sources
+	$(MAKE) power-idle $(ECO_CHECK_INPUTS)
+
+# ----------------------------------------------------------------------------
+# Timing across both levels and the slices' power at the top
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-parasitics-eco flat-timing-eco view-accuracy-eco slice-power-entry-eco
+signoff-parasitics-eco: $(ECO_SLICE_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
+	$(MAKE) signoff-parasitics $(ECO_CHECK_INPUTS)
+
+flat-timing-eco:
+	$(MAKE) flat-timing $(ECO_CHECK_INPUTS)
+
+view-accuracy-eco:
+	$(MAKE) view-accuracy $(ECO_CHECK_INPUTS)
+
+slice-power-entry-eco:
+	$(MAKE) slice-power-entry $(ECO_CHECK_INPUTS)
