@@ -121,7 +121,7 @@ remove_fillers
 set carries {}
 for {set bit 0} {$bit < 4} {incr bit} {
     set gate [eco_new_inst [lindex [dict get $increment_cells carry] $bit] eco_bound_carry_$bit $carry_x $carry_y]
-    set net  [eco_new_net eco_bound_carry_$bit]
+    set net  [eco_new_net eco_carry_$bit]
     foreach pin {A B C D} input [lrange $carry_inputs 0 $bit] {
         if {$input ne ""} {
             eco_connect $gate $pin $input
@@ -136,7 +136,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
     set slot_n    [eco_net $slot_flop QN]
 
     set sum [eco_new_inst [dict get $increment_cells sum] eco_bound_sum_$bit $flop_x $flop_y]
-    set sum_net [eco_new_net eco_bound_sum_$bit]
+    set sum_net [eco_new_net eco_sum_$bit]
     eco_connect $sum A [eco_net $slot_flop D]
     eco_connect $sum B [lindex $carries $bit]
     eco_connect $sum Y $sum_net
@@ -169,7 +169,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
         } else {
             if {$slot_true eq ""} {
                 set inverter [eco_new_inst [dict get $increment_cells raw] eco_slot_column_$bit $flop_x $flop_y]
-                set slot_true [eco_new_net eco_slot_column_$bit]
+                set slot_true [eco_new_net eco_slot_true_$bit]
                 eco_connect $inverter A $slot_n
                 eco_connect $inverter Y $slot_true
             }
