@@ -39,11 +39,12 @@ PORTS_TCL  := flow/common/ports.tcl
 
 # A stage depends on the stamp of its inputs, which is rewritten only when
 # their content differs from the last run, so that a new date alone redoes
-# nothing.
+# nothing. Each make writes its own temporary file, so that two makes that
+# hash one stamp at once both leave it whole.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # Runs a command into a log, and shows the log's end if it fails.

@@ -5,11 +5,6 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-if ((BASH_VERSINFO[0] * 100 + BASH_VERSINFO[1] < 501)); then
-    echo "ci: needs bash 5.1 or newer (wait -n -p)"
-    exit 1
-fi
-
 # Each step's make runs one recipe at a time, whatever make ci was given, so
 # that a step never uses more cores than it holds.
 unset MAKEFLAGS MFLAGS
@@ -19,6 +14,7 @@ mkdir -p "$log_dir"
 
 slice=build/rat_slice
 top=build/rat_top
+eco=build/eco
 
 function_checks=lock,design,bench,coverage,mutants
 
@@ -33,8 +29,10 @@ layout_checks=sdc,constrained,exceptions,macros,grid,routing,slack
 # A step holds its cores from start to end, and the steps that run at once
 # never hold more than the 15 cores of the machine. The layout chain holds
 # the 8 threads that tools/tools.mk pins, because the layout repeats exactly
-# only at that count. The xcheck and scan scripts pin 1 and 4 threads of
-# their own. Steps are listed in order of priority, each after what it needs.
+# only at that count. The slice's ECO stage runs its 8 threads on 6 cores
+# for a few minutes beside that chain. The xcheck and scan scripts pin 1
+# and 4 threads of their own. Steps are listed in order of priority, each
+# after what it needs.
 cores_total=15
 steps="
     slice-place     8  -
@@ -54,6 +52,14 @@ steps="
     slice-layout    4  slice-final
     top-check       2  top-place
     top-early       2  top-place
+    eco-sources     1  -
+    eco-slice       6  slice-final
+    eco-top         8  top-final,eco-slice,eco-sources
+    eco-moves       1  eco-top
+    eco-top-layout  7  eco-top
+    eco-slice-layout 4 eco-slice,eco-sources
+    top-function-eco   5  eco-sources
+    slice-function-eco 2  eco-sources
 "
 
 # Only the layout chain lets make walk the content stamps. Every other make
@@ -103,6 +109,29 @@ run_step() {
             signoff run signoff/rat_slice.toml -j "$cores" --only "$layout_checks" \
                 --out build/signoff/rat_slice.layout ;;
 
+        eco-sources)
+            make eco-sources synth-slice-eco THREADS="$cores" ;;
+        eco-slice)
+            make -o "$slice/final.odb" eco-slice ;;
+        eco-top)
+            make -o "$slice/final.odb" -o "$slice/rat_slice_slow.lib" -o "$top/final.odb" \
+                -o "$eco/rat_slice/final.odb" -o "$eco/rtl/patched" eco-top synth-top-eco ;;
+        eco-moves)
+            make -o "$slice/final.odb" -o "$top/final.odb" -o "$eco/rat_slice/final.odb" \
+                -o "$eco/rat_top/final.odb" eco-moves-slice eco-moves-top eco-moves-selftest ;;
+        eco-top-layout)
+            signoff run signoff/rat_top_eco.toml -j "$cores" --only "frozen,$layout_checks" \
+                --out build/signoff/rat_top_eco.layout ;;
+        eco-slice-layout)
+            signoff run signoff/rat_slice_eco.toml -j "$cores" --only "frozen,$layout_checks" \
+                --out build/signoff/rat_slice_eco.layout ;;
+        top-function-eco)
+            signoff run signoff/rat_top_eco.toml -j "$cores" --only "$function_checks" \
+                --out build/signoff/rat_top_eco.function ;;
+        slice-function-eco)
+            signoff run signoff/rat_slice_eco.toml -j "$cores" --only "$function_checks" \
+                --out build/signoff/rat_slice_eco.function ;;
+
         top-check)
             make -o "$top/place.odb" check-top THREADS="$cores" ;;
         top-early)
@@ -116,112 +145,8 @@ run_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Step list
+# Run
 # ----------------------------------------------------------------------------
 
-# Read and check the table
-order=()
-declare -A cores needs state started
-while read -r name count need; do
-    [ -n "$name" ] || continue
-    [ "$need" = - ] && need=""
-    for earlier in ${need//,/ }; do
-        if [ -z "${state[$earlier]:-}" ]; then
-            echo "ci: step $name needs $earlier, which is not listed before it"
-            exit 1
-        fi
-    done
-    if ((count < 1 || count > cores_total)); then
-        echo "ci: step $name holds $count cores, outside 1 to $cores_total"
-        exit 1
-    fi
-    order+=("$name")
-    cores[$name]=$count
-    needs[$name]=${need//,/ }
-    state[$name]=waiting
-done <<< "$steps"
-
-# ----------------------------------------------------------------------------
-# Scheduler
-# ----------------------------------------------------------------------------
-
-# Each step runs in a process group of its own, so that a cancelled run can
-# stop every tool that a step started.
-set -m
-declare -A step_of
-free=$cores_total
-running=0
-passed=0
-failed=0
-failures=""
-
-cancel() {
-    local pid
-    for pid in "${!step_of[@]}"; do
-        kill -TERM -- "-$pid" 2> /dev/null
-    done
-    echo "ci: cancelled after $SECONDS s, ${#step_of[@]} steps stopped"
-    exit 1
-}
-trap cancel INT TERM
-
-report() {
-    local name=$1 status=$2 seconds=$3
-    if [ "$status" -eq 0 ]; then
-        state[$name]=pass
-        passed=$((passed + 1))
-        echo "step $name: pass ($seconds s)"
-    else
-        state[$name]=FAIL
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "step $name: FAIL ($seconds s), last lines of $log_dir/$name.log:"
-        tail -25 "$log_dir/$name.log" | sed 's/^/    /'
-    fi
-}
-
-while :; do
-    # Start what is ready and fits
-    for name in "${order[@]}"; do
-        [ "${state[$name]}" = waiting ] || continue
-        ready=1
-        blocked=""
-        for need in ${needs[$name]}; do
-            case ${state[$need]} in
-                pass) ;;
-                FAIL) blocked=$need ;;
-                *)    ready=0 ;;
-            esac
-        done
-        if [ -n "$blocked" ]; then
-            echo "not run, because step $blocked failed" > "$log_dir/$name.log"
-            report "$name" 1 0
-            continue
-        fi
-        ((ready && cores[$name] <= free)) || continue
-        run_step "$name" "${cores[$name]}" < /dev/null > "$log_dir/$name.log" 2>&1 &
-        step_of[$!]=$name
-        started[$name]=$SECONDS
-        state[$name]=running
-        free=$((free - cores[$name]))
-        running=$((running + 1))
-        echo "start $name on ${cores[$name]} cores at $SECONDS s"
-    done
-
-    # Collect the next step to end
-    ((running > 0)) || break
-    wait -n -p pid
-    status=$?
-    name=${step_of[$pid]}
-    unset "step_of[$pid]"
-    free=$((free + cores[$name]))
-    running=$((running - 1))
-    report "$name" "$status" $((SECONDS - started[$name]))
-done
-
-# Summary
-echo
-[ -n "$failures" ] && echo "failed steps:$failures"
-echo "wall time: $((SECONDS / 60)) min $((SECONDS % 60)) s"
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+run_name=ci
+source scripts/steps.sh

@@ -1,81 +1,144 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh  Every level to GDS, sign-off and the project's checks
+# signoff.sh  Both revisions to GDS, sign-off and the project's checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+unset MAKEFLAGS MFLAGS
+
 log_dir=build/signoff-steps
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=""
 
-step() {
-    local name=$1
-    shift
-    local log=$log_dir/$name.log
-    local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "step $name: pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "step $name: FAIL ($((SECONDS - start)) s)"
-    fi
-    grep -h "^SIGNOFF\|^eco_moves\|^equivalence\|^scan_sim\|^XCHECK\|^slvt\|^check\|^util\|^idle\|^flat\|^view_accuracy\|^slice_power" "$log" \
-        | sed 's/^/    /'
+slice=build/rat_slice
+top=build/rat_top
+eco=build/eco
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+
+# The layout steps build every database, the slice ahead of the top, since
+# the top is built on its views, and the base ahead of the ECO. Only they
+# let make walk the content stamps. Every later make step names the
+# databases and sources that it reads with -o, and the project's own checks
+# run one after another, because two makes that walk one stamp at the same
+# time can corrupt it. Each level's whole sign-off run follows the slice's,
+# which the top's levels check reads.
+cores_total=15
+steps="
+    layout              8  -
+    layout-eco          8  layout
+    signoff-slice       6  layout
+    signoff-top         6  signoff-slice
+    slice-power         1  signoff-slice
+    parasitics          2  signoff-top
+    flat-timing         2  parasitics
+    view-accuracy       1  parasitics
+    signoff-slice-eco   6  layout-eco
+    signoff-top-eco     6  signoff-slice-eco
+    slice-power-eco     1  signoff-slice-eco
+    parasitics-eco      2  signoff-top-eco
+    flat-timing-eco     2  parasitics-eco
+    view-accuracy-eco   1  parasitics-eco
+    equiv-slice         4  layout-eco
+    equiv-top           4  equiv-slice
+    scan-slice          4  equiv-top
+    scan-top            4  scan-slice
+    xcheck              1  scan-top
+    slvt-share          1  xcheck
+    util-slice          1  slvt-share
+    util-top            1  util-slice
+    idle-power          4  util-top
+    moves-eco           1  idle-power
+    equiv-slice-eco     4  moves-eco
+    equiv-top-eco       4  equiv-slice-eco
+    scan-slice-eco      4  equiv-top-eco
+    scan-top-eco        4  scan-slice-eco
+    xcheck-eco          1  scan-top-eco
+    slvt-share-eco      1  xcheck-eco
+    util-slice-eco      1  slvt-share-eco
+    util-top-eco        1  util-slice-eco
+    idle-power-eco      4  util-top-eco
+"
+
+# Databases, views and sources that the later steps must not rebuild
+built=(
+    "$slice/place.odb" "$slice/final.odb" "$slice/rat_slice_slow.lib" "$slice/rat_slice.lef"
+    "$top/place.odb" "$top/final.odb"
+    "$eco/rtl/patched" "$eco/tb/patched" "$eco/synth/rat_slice/netlist.v" "$eco/synth/rat_top/netlist.v"
+    "$eco/rat_slice/final.odb" "$eco/rat_slice/rat_slice_slow.lib" "$eco/rat_top/final.odb"
+)
+kept=()
+for file in "${built[@]}"; do
+    kept+=(-o "$file")
+done
+
+run_step() {
+    local cores=$2
+    case $1 in
+        layout)
+            make gds-slice views-slice gds-top ;;
+        layout-eco)
+            make eco-sources synth-slice-eco synth-top-eco eco-slice eco-top ;;
+
+        signoff-slice)
+            signoff run signoff/rat_slice.toml -j "$cores" ;;
+        signoff-top)
+            signoff run signoff/rat_top.toml -j "$cores" ;;
+        slice-power)
+            make "${kept[@]}" slice-power-entry ;;
+        parasitics)
+            make "${kept[@]}" signoff-parasitics ;;
+        flat-timing)
+            make "${kept[@]}" flat-timing ;;
+        view-accuracy)
+            make "${kept[@]}" view-accuracy ;;
+
+        signoff-slice-eco)
+            signoff run signoff/rat_slice_eco.toml -j "$cores" ;;
+        signoff-top-eco)
+            signoff run signoff/rat_top_eco.toml -j "$cores" ;;
+        slice-power-eco)
+            make "${kept[@]}" slice-power-entry-eco ;;
+        parasitics-eco)
+            make "${kept[@]}" signoff-parasitics-eco ;;
+        flat-timing-eco)
+            make "${kept[@]}" flat-timing-eco ;;
+        view-accuracy-eco)
+            make "${kept[@]}" view-accuracy-eco ;;
+
+        equiv-slice)    make "${kept[@]}" equiv-slice EQUIV_THREADS="$cores" ;;
+        equiv-top)      make "${kept[@]}" equiv-top EQUIV_THREADS="$cores" ;;
+        scan-slice)     make "${kept[@]}" scan-sim-slice ;;
+        scan-top)       make "${kept[@]}" scan-sim-top ;;
+        xcheck)         make "${kept[@]}" xcheck ;;
+        slvt-share)     make "${kept[@]}" slvt-share ;;
+        util-slice)     make "${kept[@]}" utilization-slice ;;
+        util-top)       make "${kept[@]}" utilization-top TOP_STAGE=final ;;
+        idle-power)     make "${kept[@]}" power-idle ;;
+
+        moves-eco)      make "${kept[@]}" eco-moves-slice eco-moves-top eco-moves-selftest ;;
+        equiv-slice-eco) make "${kept[@]}" equiv-slice-eco EQUIV_THREADS="$cores" ;;
+        equiv-top-eco)  make "${kept[@]}" equiv-top-eco EQUIV_THREADS="$cores" ;;
+        scan-slice-eco) make "${kept[@]}" scan-sim-slice-eco ;;
+        scan-top-eco)   make "${kept[@]}" scan-sim-top-eco ;;
+        xcheck-eco)     make "${kept[@]}" xcheck-eco ;;
+        slvt-share-eco) make "${kept[@]}" slvt-share-eco ;;
+        util-slice-eco) make "${kept[@]}" utilization-slice-eco ;;
+        util-top-eco)   make "${kept[@]}" utilization-top-eco ;;
+        idle-power-eco) make "${kept[@]}" power-idle-eco ;;
+
+        *)
+            echo "signoff: step $1 has no command"
+            return 1 ;;
+    esac
 }
 
-# Layout of both levels, the slice first, since the top is built on its views
-step layout        make gds-slice views-slice gds-top
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
 
-# Whole sign-off runs, the slice first: the top's levels check reads it
-step signoff-slice signoff run signoff/rat_slice.toml -j 8
-step signoff-top   signoff run signoff/rat_top.toml -j 8
-
-# Checks that sign-off does not make
-step equiv-slice   make equiv-slice
-step equiv-top     make equiv-top
-step scan-slice    make scan-sim-slice
-step scan-top      make scan-sim-top
-step xcheck        make xcheck
-step slvt-share    make slvt-share
-step util-slice    make utilization-slice
-step util-top      make utilization-top TOP_STAGE=final
-step idle-power    make power-idle
-step parasitics    make signoff-parasitics
-step flat-timing   make flat-timing
-step view-accuracy make view-accuracy
-step slice-power   make slice-power-entry
-
-# Late change on the routed layouts, the slice first, since the top's ECO
-# is built on the slice's ECO views
-step layout-eco          make eco-slice eco-top
-
-# Whole sign-off runs of the ECO revision
-step signoff-slice-eco   signoff run signoff/rat_slice_eco.toml -j 8
-step signoff-top-eco     signoff run signoff/rat_top_eco.toml -j 8
-
-# Checks that sign-off does not make, on the ECO revision
-step moves-slice-eco     make eco-moves-slice
-step moves-top-eco       make eco-moves-top
-step equiv-slice-eco     make equiv-slice-eco
-step equiv-top-eco       make equiv-top-eco
-step scan-slice-eco      make scan-sim-slice-eco
-step scan-top-eco        make scan-sim-top-eco
-step xcheck-eco          make xcheck-eco
-step slvt-share-eco      make slvt-share-eco
-step util-slice-eco      make utilization-slice-eco
-step util-top-eco        make utilization-top-eco
-step idle-power-eco      make power-idle-eco
-step parasitics-eco      make signoff-parasitics-eco
-step flat-timing-eco     make flat-timing-eco
-step view-accuracy-eco   make view-accuracy-eco
-step slice-power-eco     make slice-power-entry-eco
-
-echo
-[ -n "$failures" ] && echo "failed steps:$failures"
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+run_name=signoff
+figure_lines="^SIGNOFF\|^eco_moves: \(changed\|PASS\|FAIL\)\|^equivalence\|^scan_sim\|^XCHECK\|^slvt\|^check\|^util\|^idle\|^flat\|^view_accuracy\|^slice_power"
+source scripts/steps.sh
