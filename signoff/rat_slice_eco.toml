@@ -52,5 +52,13 @@ reason = "scan chains are stitched after placement"
 # Frozen design
 # ----------------------------------------------------------------------------
 
-# The [frozen] table, with the base revision's final layout as its start,
-# goes here with the slice's ECO layout.
+# The ECO starts from the base revision's final layout
+[frozen]
+start  = "build/rat_slice/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# Cells that the ECO adds, resizes or moves, against 150 a slice
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_resized + cells_moved"
+max    = 150

@@ -1,6 +1,6 @@
 # rat_top_eco: sign-off configuration of the top with the late change
 
-include = ["signoff/rat_top.limits.toml", "signoff/rat_top.power.toml"]
+include = ["signoff/rat_top.limits.toml", "signoff/rat_top.power.toml", "signoff/rat_top_eco.slices.toml"]
 design  = "designs/rat_top_eco.json"
 
 # The ECO database and GDS come from the top's ECO layout, on the views of
@@ -121,5 +121,18 @@ reason = "held by the core side from its acknowledge toggle until the next reque
 # Frozen design
 # ----------------------------------------------------------------------------
 
-# The [frozen] table, with the base revision's final layout as its start,
-# goes here with the top's ECO layout.
+# The ECO starts from the base revision's final layout, on the views of the
+# slice's ECO layout. The flush bound flops are new sinks on the slot
+# register's clock leaf, and two slew buffers that drove only the restore
+# command's column are removed with their loads.
+[frozen]
+start  = "build/rat_top/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_flush_ctl.flush_bound_q*", "load_slew22393", "load_slew22394"]
+reason = "the flush bound flops join the slot register's clock leaf, and the column's own slew buffers go with their loads"
+
+# Cells that the ECO adds, resizes or moves, against 40 at the top
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_resized + cells_moved"
+max    = 40
