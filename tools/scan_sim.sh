@@ -70,27 +70,34 @@ if [ "$level" = top ]; then
 fi
 
 # The flow's own record of the top's chains, where given, must list the
-# same flops a chain as the netlist holds.
+# same flops in the same order a chain as the netlist holds. The record
+# escapes the brackets of bus indices, and the trace does not.
 if [ -n "$record" ]; then
     [ -f "$record" ] || fail "no chain record '$record'"
     python3 - "$record" "$work/members.tsv" << 'EOF' || fail "chain record $record differs from the netlist"
 import sys
-def lengths(path):
-    counts = {}
+def chains(path):
+    found = {}
     for line in open(path):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.rstrip("\n").split("\t")
         if len(fields) != 3:
             sys.exit(f"unreadable line in {path}: {line!r}")
-        counts[int(fields[0])] = counts.get(int(fields[0]), 0) + 1
-    return counts
-record, traced = lengths(sys.argv[1]), lengths(sys.argv[2])
+        found.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2].replace("\\", "")))
+    return {chain: [flop for _, flop in sorted(flops)] for chain, flops in found.items()}
+record, traced = chains(sys.argv[1]), chains(sys.argv[2])
 if not record:
     sys.exit(f"{sys.argv[1]} lists no chain")
-bad = [chain for chain in record if record[chain] != traced.get(chain)]
+bad = 0
 for chain in sorted(record):
-    print(f"scan_sim: record chain {chain}: {record[chain]} flops, netlist {traced.get(chain)}")
+    netlist = traced.get(chain, [])
+    first = next((index for index, (a, b) in enumerate(zip(record[chain], netlist)) if a != b), None)
+    if first is None and len(record[chain]) != len(netlist):
+        first = min(len(record[chain]), len(netlist))
+    text = "same flops in the same order" if first is None else f"first differs at position {first}"
+    print(f"scan_sim: record chain {chain}: {len(record[chain])} flops, netlist {len(netlist)}, {text}")
+    bad += first is not None
 sys.exit(1 if bad else 0)
 EOF
 fi
