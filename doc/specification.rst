@@ -783,8 +783,9 @@ restore command (``rsr_flush_keep``) to a registered input of every slice,
 and that register is kept through synthesis although the base revision does
 not load it. The layout leaves room for the change from the first
 floorplan. Each slice places 68 spare gates in a strip along the history
-SRAM's east face, where the walk's stop compare sits. The top's spare cells
-go near ``rat_flush_ctl`` in the south strip.
+SRAM's east face. The walk's stop compare was placed by the slice's pin
+edge instead, 27 to 70 um from them, so the ECO does not use them
+(section 15.2). The top has no spare cells.
 
 The change is an ECO of at most 150 cells per slice and 40 at the top,
 added, resized or moved by up to 10 um. Macros, the clock tree and the grid
@@ -819,7 +820,7 @@ Module              Change
 
 The base revision already takes the flushing slot to the ring compare and
 to the slot-limit write through one net (``flush_bound``). On the base
-layout the ring compare has about 60 ps to spare behind ``flush_slot_q``,
+layout the ring compare has 50 to 60 ps to spare behind ``flush_slot_q``,
 which is too little for an adder, so the top adds the sum ahead of four new
 flops (``flush_bound_q``) that load with the slot register and take over
 its loads. ``rsr_flush_slot`` stays the raw slot, because each slice adds
@@ -846,6 +847,39 @@ A netlist patch must keep to these figures against the limits of 150 cells
 per slice and 40 at the top. At the top the increment and its flops go in
 front of the existing loads of ``flush_bound``. Copying the top's
 resynthesized flush control instead would replace about 3,000 cells.
+
+15.2  ECO on the layouts
+------------------------
+
+The ECO is a stage of each level (``eco/slice.tcl``, ``eco/top.tcl``, run by
+``make eco-slice`` and ``make eco-top``) on the base revision's final
+database. It edits the netlist in the database, places the new cells beside
+the logic that they join with every other cell locked, places the fill
+again, and routes only the nets whose pins changed. The top's ECO reads
+the views of the slice's ECO layout. The cells are listed below.
+
+==========  ==================================================================
+Level       Cells
+==========  ==================================================================
+Slice       7 added: the increment of the stop slot in complements (4 XNOR2,
+            3 OR2) between the QN pins of ``u_walk.flush_slot_q`` and the
+            window compare, which now reads the stop slot
+Top         16 added: four carries (a buffer and AND2, AND3 and AND4 gates)
+            at the port buffers of ``rob_flush_keep`` and
+            ``rob_flush_slot``, ahead of their hold buffers, four XOR2 sums
+            and the four ``flush_bound_q`` flops beside ``flush_slot_q``,
+            and four inverters that drive the restore command's column heads
+            from ``flush_slot_q``. 2 removed: the slew buffers that drove
+            only those column heads
+==========  ==================================================================
+
+Each ``flush_bound_q`` flop takes every load of its ``flush_slot_q`` flop
+except the column to the slices, hangs on the same clock leaf and scan
+enable, and follows it in scan chain 34, which grows from 1,011 to 1,015
+flops. The carries are taken ahead of the hold buffers because the keep
+input has five of them (125 ps at the slow corner). The column nets keep
+the column's layers (M5 to M7). No cell of the base layout moves, and
+macros, clock tree, grid, pins and outline stay as they are.
 
 The reference model takes the revision from the plusarg ``+revision=eco``.
 Without it the model restores a keep flush as an ordinary flush, and the

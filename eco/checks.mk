@@ -31,8 +31,8 @@ eco-moves-top: $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
 
 # The script has to pass the base slice's DEF against itself, and fail on a
 # missing file and on copies of the DEF with one cell moved 20 um, with 200
-# cells swapped to their LVT twin, with a place it cannot read, and cut
-# short before the end of its nets.
+# cells swapped to their LVT twin, with a place it cannot read, cut short
+# before the end of its nets, and with one supply wire of another width.
 ECO_SELFTEST := $(ECO_MOVES_DIR)/selftest
 
 # $(1) case, $(2) DEF taken as the ECO's, $(3) exit code and $(4) last line
@@ -68,11 +68,15 @@ eco-moves-selftest: $(SLICE_DIR)/final.odb
 	     inside && !done && $$1 == "-" && /PLACED \(/ { sub(/PLACED \(/, "PLACED ["); done = 1 } \
 	     { print }' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/garbled.def
 	@sed '/^END NETS/,$$d' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/cut.def
+	@awk '/^SPECIALNETS / { inside = 1 } /^END SPECIALNETS/ { inside = 0 } \
+	     inside && !done && /ROUTED M[0-9]+ [0-9]+/ { sub(/ROUTED M[0-9]+ [0-9]+/, "& 0"); sub(/ [0-9]+ 0/, " 1"); done = 1 } \
+	     { print }' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/grid.def
 	$(call eco_moves_case,same,$(SLICE_DIR)/final.def,0,^eco_moves: PASS$$)
 	$(call eco_moves_case,moved,$(ECO_SELFTEST)/moved.def,1,^eco_moves: FAIL 1 move over $(ECO_MOVE_UM) um)
 	$(call eco_moves_case,resized,$(ECO_SELFTEST)/resized.def,1,^eco_moves: FAIL 200 cells changed)
 	$(call eco_moves_case,garbled,$(ECO_SELFTEST)/garbled.def,1,^eco_moves: FAIL .*cannot read the place)
 	$(call eco_moves_case,cut,$(ECO_SELFTEST)/cut.def,1,^eco_moves: FAIL .*NETS section not ended)
+	$(call eco_moves_case,grid,$(ECO_SELFTEST)/grid.def,1,^eco_moves: FAIL the grid differs)
 	$(call eco_moves_case,missing,$(ECO_SELFTEST)/none.def,1,^eco_moves: FAIL cannot open)
 	@echo "eco-moves-selftest: pass"
 
@@ -132,9 +136,8 @@ slvt-share-eco: $(ECO_SLICE_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
 	$(MAKE) slvt-share $(ECO_CHECK_INPUTS)
 
 # The ECO revision has no placed layout, so both levels are measured on the
-# final one. On a routed slice the density east of the history SRAM reads
-# above its placement bar and the chains cannot be traced through the hold
-# cells, so the slice's check fails on those two lines.
+# final one. There the slice's density east of the history SRAM, a
+# placement bar, is printed and not judged.
 utilization-slice-eco: $(ECO_SYNTH)/rat_slice/netlist.v
 	$(MAKE) utilization-slice $(ECO_CHECK_INPUTS) SLICE_STAGE=final
 

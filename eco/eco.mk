@@ -25,7 +25,7 @@ define apply_patch
 endef
 
 ECO_RTL_SOURCES := $(wildcard rtl/*.v rtl/*.vh)
-ECO_TB_SOURCES  := tb/rat_tb.sv tb/rat_tb_pkg.sv $(wildcard eco/tb/*)
+ECO_TB_SOURCES  := tb/rat_tb.sv tb/rat_tb_pkg.sv tb/rat_xcheck.sv $(wildcard eco/tb/*)
 
 $(ECO_BUILD)/rtl.sha256: FORCE
 	$(call stamp,$(ECO_RTL_SOURCES) eco/rtl.patch)

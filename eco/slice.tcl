@@ -69,11 +69,15 @@ set window_loads {}
 for {set bit 0} {$bit < 4} {incr bit} {
     set flop [eco_inst "u_walk.flush_slot_q\[$bit\]\$_DFF_P_"]
     set net  [eco_net $flop QN]
+    # The compare gates read QN directly. A buffer there would carry the
+    # chain or the compare, which the edit below can't tell apart.
     set loads {}
     foreach load [eco_loads $net] {
-        if {[lindex $load 1] ne "SI"} {
-            lappend loads $load
+        if {[lindex $load 1] eq "SI"} continue
+        if {[eco_is_buffer [lindex $load 0]]} {
+            error "eco: flush_slot_q\[$bit\] drives buffer [[lindex $load 0] getName]"
         }
+        lappend loads $load
     }
     if {![llength $loads]} {
         error "eco: flush_slot_q\[$bit\] drives no compare"

@@ -50,3 +50,14 @@
              default:        fail($sformatf("unknown test %s", test_name));
          endcase
  
+--- a/tb/rat_xcheck.sv
++++ b/tb/rat_xcheck.sv
+@@ -248,7 +248,7 @@
+                 end
+             end
+             if (flush_now && rob_flush_ready === 1'b1) begin
+-                presented[flush_index].limit = rob_flush_slot;
++                presented[flush_index].limit = rob_flush_slot + rob_flush_keep;
+                 while (presented.size() > flush_index + 1) void'(presented.pop_back());
+                 flushes++;
+             end

@@ -13,6 +13,7 @@ file mkdir $reports
 set eco_added   {}
 set eco_touched {}
 set eco_tree    {}
+set column_nets {}
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -166,12 +167,14 @@ for {set bit 0} {$bit < 4} {incr bit} {
         lassign $entry inst pin parity
         if {$parity % 2 == 0} {
             eco_connect $inst $pin $slot_n
+            lappend column_nets $slot_n
         } else {
             if {$slot_true eq ""} {
                 set inverter [eco_new_inst [dict get $increment_cells raw] eco_slot_column_$bit $flop_x $flop_y]
                 set slot_true [eco_new_net eco_slot_true_$bit]
                 eco_connect $inverter A $slot_n
                 eco_connect $inverter Y $slot_true
+                lappend column_nets $slot_true
             }
             eco_connect $inst $pin $slot_true
         }
@@ -181,6 +184,11 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 eco_remove_idle_buffers
 global_connect
+
+# The nets to the column heads keep the column's layers, as the flow's own
+# column nets do
+set_net_routing -layers $column_layers \
+    [get_nets [lmap net [lsort -unique $column_nets] {string map {[ \\[ ] \\]} [$net getName]}]]
 
 eco_legalize
 filler_placement $filler_cells

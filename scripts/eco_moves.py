@@ -45,6 +45,7 @@ class Layout:
         self.cells = {}
         self.pins = {}
         self.net_count = 0
+        self.supply = None
         self.read()
 
     def fail(self, number, text):
@@ -78,6 +79,9 @@ class Layout:
                 else:
                     self.read_nets(lines)
                 continue
+            if re.match(r"^SPECIALNETS\s+\d+\s*;$", text):
+                self.read_supply(number, text, lines)
+                continue
             match = re.match(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;$", text)
             if match:
                 self.units = int(match.group(1))
@@ -93,6 +97,8 @@ class Layout:
         for section in ("COMPONENTS", "NETS"):
             if section not in declared:
                 raise ReadError(f"{self.path}: no {section} section")
+        if self.supply is None:
+            raise ReadError(f"{self.path}: no SPECIALNETS section")
         if self.design is None:
             raise ReadError(f"{self.path}: no DESIGN statement")
         if not ended:
@@ -104,6 +110,18 @@ class Layout:
         for cell in self.pins:
             if cell not in self.cells:
                 raise ReadError(f"{self.path}: the nets name cell {cell}, which COMPONENTS lacks")
+
+    # The supply nets and their wires, kept line for line
+    def read_supply(self, number, text, lines):
+        if self.supply is not None:
+            self.fail(number, "a second SPECIALNETS section")
+        self.supply = [text]
+        for number, line in lines:
+            text = line.strip()
+            self.supply.append(text)
+            if text == "END SPECIALNETS":
+                return
+        raise ReadError(f"{self.path}: SPECIALNETS section not ended")
 
     def read_components(self, lines):
         tokens = []
@@ -352,6 +370,10 @@ def main():
     print(f"eco_moves: changed {plural(changed, 'cell')} (added, resized or moved"
           + (f", {both} both resized and moved" if both else "") + f"), at most {args.max_changed}")
 
+    grid_kept = base.supply == eco.supply
+    print(f"eco_moves: grid, {len(eco.supply) - 2} lines of SPECIALNETS, "
+          + ("the same as the base's" if grid_kept else "not the same as the base's"))
+
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
         write_report(args.report, base, eco, changes)
@@ -363,6 +385,8 @@ def main():
     if far:
         listed = ", ".join(f"{name} {moves[name]:.3f} um" for name in far[:3])
         misses.append(f"{plural(len(far), 'move')} over {args.max_move_um:g} um ({listed})")
+    if not grid_kept:
+        misses.append("the grid differs from the base's")
     if unplaced:
         misses.append(f"{plural(len(unplaced), 'cell')} without a place ({', '.join(unplaced[:3])})")
     if misses:
