@@ -29,8 +29,8 @@ layout_checks=sdc,constrained,exceptions,macros,grid,routing,slack
 # A step holds its cores from start to end, and the steps that run at once
 # never hold more than the 15 cores of the machine. The layout chain holds
 # the 8 threads that tools/tools.mk pins, because the layout repeats exactly
-# only at that count. The slice's ECO stage runs its 8 threads on 6 cores
-# for a few minutes beside that chain. The xcheck and scan scripts pin 1
+# only at that count. The slice's ECO stage runs its 8 threads on 2 cores
+# for about a minute beside that chain. The xcheck and scan scripts pin 1
 # and 4 threads of their own. Steps are listed in order of priority, each
 # after what it needs.
 cores_total=15
@@ -39,6 +39,10 @@ steps="
     slice-final     8  slice-place
     top-place       8  slice-final
     top-final       8  top-place
+    eco-sources     1  -
+    eco-slice       2  slice-final
+    eco-top         8  top-final,eco-slice,eco-sources
+    eco-top-layout  7  eco-top
     top-feed        1  top-final
     top-equiv       4  top-final
     top-layout      7  top-final
@@ -52,11 +56,7 @@ steps="
     slice-layout    4  slice-final
     top-check       2  top-place
     top-early       2  top-place
-    eco-sources     1  -
-    eco-slice       6  slice-final
-    eco-top         8  top-final,eco-slice,eco-sources
     eco-moves       1  eco-top
-    eco-top-layout  7  eco-top
     eco-slice-layout 4 eco-slice,eco-sources
     top-function-eco   5  eco-sources
     slice-function-eco 2  eco-sources
