@@ -72,7 +72,11 @@ def main():
     if unexpected:
         sys.exit("stream: no layout for " + ", ".join(unexpected))
 
-    layout.write(args.out)
+    # Without the date in its header, the same layout streams to the same
+    # bytes, which the sign-off's level check compares.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"stream: {args.out}, top cell {top.name}, {len(used)} masters, "
           f"black boxes {', '.join(empty) or 'none'}")
 
