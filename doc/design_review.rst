@@ -519,3 +519,101 @@ given below.
        on every endpoint into the merge, so any double count is on the safe
        side.
      - make view-accuracy (R14)
+
+4  Review of the late change as an ECO
+======================================
+
+The late change (``eco/rtl.patch``, ``eco/tb.patch``) and its ECO stages
+(``eco/slice.tcl``, ``eco/top.tcl``) were reviewed apart from their making,
+on the ECO layouts of commit ``bd5a657`` and their netlists, with the
+slice's whole sign-off run of R17 and the top's frozen and equivalence
+checks. The window compare of the slice's ECO netlist was compared with
+the patched RTL in all 1,024 cases of slot, keep, limit and stop, and the
+top's bound flops in all 32 cases of slot and keep, with no mismatch. The
+gate-level runs of ``+test=keep_flush``, the scan shift and ``reset_both``
+passed on the ECO netlists, and ``+test=keep_flush`` failed on four mutants
+of the patched RTL (stop compare, slot limit and checkpoint choice left as
+in the base revision, and the bound sent to the slices in place of the raw
+slot). The top's DRC, LVS and drop were not part of the review. The
+findings are numbered on from the third review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix asked, or reason for none
+     - Covered by
+   * - 30
+     - The specification put the slice's 68 spare gates along the history
+       SRAM's east face (x = 46.2 um), "where the walk's stop compare
+       sits". The compare (``_40630_`` to ``_40647_``) was placed at x = 74.7
+       to 77.0 um by the pin edge, 27 to 70 um from the spares, and an ECO
+       on the nearest spares missed the period by 96.8 ps (R17). The
+       section also promised spare cells at the top, which has none.
+     - minor
+     - The ECO uses new cells beside the compare. Section 15 now says where
+       the spares and the compare lie. ``flow/slice/settings.tcl`` keeps
+       its comment, because the frozen design's scripts stay as they are.
+     - R17
+   * - 31
+     - The plan described the top's change as about 8 cells. The ECO adds
+       16 (four carries at the port buffers, four sums, four flops and four
+       column inverters) and removes 2 slew buffers that drove only the
+       column heads.
+     - minor
+     - Section 15.2 lists the cells of both levels.
+     - ``make eco-moves-top``
+   * - 32
+     - The four new nets to the restore command's column heads carried no
+       layer rule, and were routed 106 to 109 um on M4 through the south
+       strip, where the base's column nets run on M5 to M7 by the column
+       script's rule. Timing was met (setup +94 ps, hold +178.6 ps).
+     - minor
+     - Fixed: the ECO gives those nets the column's layers (commit
+       ``0b405b9``), and they now run on M5 to M7 but for their pin
+       access.
+     - R17
+   * - 33
+     - The ``[frozen]`` tables keep ports, pins, pin order, outline, clock
+       tree and placement, but nothing held the grid. The supply nets of
+       the base and ECO layouts are the same today.
+     - minor
+     - Fixed: ``scripts/eco_moves.py`` fails when the SPECIALNETS of the
+       ECO layout differ from the base's, and its self-test shows it
+       failing on one supply wire of another width.
+     - ``make eco-moves-selftest``
+   * - 34
+     - The top's ``[frozen]`` table names the two removed slew buffers
+       (``load_slew22393``, ``load_slew22394``), whose names come from the
+       base's repair. A rebuilt base with other names fails the frozen
+       check twice, loudly, until the names are edited.
+     - note
+     - None yet. The base is deterministic at 8 threads, so the names hold
+       while its sources do.
+     - the frozen check
+   * - 35
+     - The slice ECO moved every load of ``flush_slot_q``'s QN but the scan
+       input onto the stop slot. A hold buffer there, which a rebuilt base
+       could place on the scan hop, would have been moved too, and only the
+       scan simulation would have failed.
+     - minor
+     - Fixed: the slice ECO stops with an error when a buffer hangs on
+       that QN.
+     - the slice's ECO stage
+   * - 36
+     - The scan check compared only the flop count of each chain with the
+       top's chain record. A record with four renamed flops still passed.
+     - minor
+     - Fixed: the check compares the flops and their order, and fails on
+       a record with one flop renamed.
+     - ``make scan-sim-top`` and its ECO twin
+   * - 37
+     - The four-state check's ROB model set a flushed group's slot limit to
+       the flush slot for every flush, so in the ECO revision it never
+       released a kept operation's prior tag. The run passed anyway.
+     - minor
+     - Fixed: the ECO's bench patch gives that model the limit slot + keep.
+     - ``make xcheck-eco``

@@ -16,6 +16,24 @@ rat_slice,setup_slack_ns,0.010176
 rat_slice,synth_cells,21635
 rat_slice,timed_endpoints,12842
 rat_slice,wire_length_um,231851
+rat_slice_eco,bench_full_end_ns,1022.16
+rat_slice_eco,bench_full_start_ns,188.158
+rat_slice_eco,bench_idle_end_ns,1967.08
+rat_slice_eco,bench_idle_start_ns,1049.68
+rat_slice_eco,bench_ops_per_kcycle,10000
+rat_slice_eco,cell_area_um2,3530.52
+rat_slice_eco,core_area_um2,7280.09
+rat_slice_eco,die_area_um2,8455.93
+rat_slice_eco,eco_cells_changed,7
+rat_slice_eco,excepted_endpoints,0
+rat_slice_eco,exceptions,2
+rat_slice_eco,hold_slack_ns,0.006434
+rat_slice_eco,period_ns,0.8333
+rat_slice_eco,power_mw,41.7612
+rat_slice_eco,setup_slack_ns,0.00892
+rat_slice_eco,synth_cells,21630
+rat_slice_eco,timed_endpoints,12842
+rat_slice_eco,wire_length_um,231875
 rat_top,bench_full_end_ns,1022.16
 rat_top,bench_full_start_ns,188.158
 rat_top,bench_idle_end_ns,1967.08
@@ -34,3 +52,22 @@ rat_top,setup_slack_ns,0.004241
 rat_top,synth_cells,17387
 rat_top,timed_endpoints,25718
 rat_top,wire_length_um,1.05232e+06
+rat_top_eco,bench_full_end_ns,1022.16
+rat_top_eco,bench_full_start_ns,188.158
+rat_top_eco,bench_idle_end_ns,1967.08
+rat_top_eco,bench_idle_start_ns,1049.68
+rat_top_eco,bench_ops_per_kcycle,10000
+rat_top_eco,cell_area_um2,5071.39
+rat_top_eco,core_area_um2,90942.8
+rat_top_eco,die_area_um2,90942.8
+rat_top_eco,eco_cells_changed,16
+rat_top_eco,excepted_endpoints,312
+rat_top_eco,exceptions,14
+rat_top_eco,hold_slack_ns,0.004838
+rat_top_eco,max_delays_ns,3.3333
+rat_top_eco,period_ns,0.8333
+rat_top_eco,power_mw,353.934
+rat_top_eco,setup_slack_ns,0.005563
+rat_top_eco,synth_cells,17424
+rat_top_eco,timed_endpoints,25734
+rat_top_eco,wire_length_um,1.05349e+06
