@@ -149,6 +149,12 @@ $(ECO_TOP_DIR)/rat_top.gds: $(ECO_TOP_DIR)/final.odb $(ECO_SLICE_DIR)/rat_slice.
 	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(ECO_SLICE_DIR)/rat_slice.lef \
 	    --gds $(CELL_GDS) $(ECO_SLICE_DIR)/rat_slice.gds --out $@,$(ECO_TOP_DIR)/stream.log)
 
+# Pictures of each level's ECO cells on its base layout, for runs/
+.PHONY: eco-pictures
+eco-pictures: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb $(ECO_SLICE_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
+	$(foreach level,rat_slice rat_top,python3 scripts/eco_picture.py --base-def $(BUILD)/$(level)/final.def \
+	    --eco-def $(ECO_BUILD)/$(level)/final.def --lef $(CELL_LEFS) --out runs/pictures/$(level)_eco.svg &&) true
+
 .PHONY: eco-slice eco-top eco-layout
 eco-slice:  $(ECO_SLICE_DIR)/rat_slice.gds $(ECO_SLICE_VIEWS)
 eco-top:    $(ECO_TOP_DIR)/rat_top.gds
