@@ -303,6 +303,15 @@ A copy of the slice netlist with the scan enable of one free-list head flop
 tied high passes the chain test and fails this run (``BENCH FAIL``, a wrong
 destination tag in the second group), and the script then exits with 1.
 
+The second revision's checks run on its own sources and netlists (``make
+scan-sim-slice-eco``, ``scan-sim-top-eco`` and ``xcheck-eco``). Its
+``+test=reset_both`` takes ``+revision=eco``, and the four-state check's
+ROB model gives a keep flush the slot limit s + 1, so that it releases the
+kept operation's prior tag at retire, as the ROB does in that revision. The
+top's chain record of the second revision places each ``flush_bound_q``
+flop after its ``flush_slot_q`` flop in chain 34, and the scan check holds
+the record to the netlist flop by flop.
+
 The following weaknesses are open:
 
 * The counters are not run up to their 32-bit wrap, which would take about
