@@ -44,6 +44,20 @@ set_extraction_rules_file $rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage_timing base
 
+# Fast-corner hold of the endpoints near the repair's margin, before the
+# ECO. The router moves wires of untouched nets, clock nets among them,
+# which can take a few picoseconds of hold from paths far from the edits.
+proc hold_slacks {limit} {
+    set slacks {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $limit] {
+        dict set slacks [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]
+    }
+    return $slacks
+}
+set hold_watch  [expr {$hold_margin + 5}]
+set hold_before [hold_slacks $hold_watch]
+
 # ----------------------------------------------------------------------------
 # Routing state of the base layout
 # ----------------------------------------------------------------------------
@@ -63,6 +77,7 @@ global_route -start_incremental
 # four new flops beside the slot register. Each takes over every load of
 # its slot flop except the restore command's column to the slices, and
 # follows it in the scan chain, on the same clock leaf and scan enable.
+set hold_buffer BUFx2_ASAP7_75t_R
 set increment_cells {
     sum   XOR2x1_ASAP7_75t_R
     carry {BUFx4_ASAP7_75t_R AND2x2_ASAP7_75t_R AND3x4_ASAP7_75t_R AND4x2_ASAP7_75t_R}
@@ -233,6 +248,48 @@ report_stage_timing placed
 
 eco_route $bottom_layer $top_layer $reports/eco_drc.rpt
 check_route_clean $reports/eco_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Hold of the disturbed paths
+# ----------------------------------------------------------------------------
+
+# An endpoint whose hold the ECO lowered by more than 0.5 ps to under the
+# repair's margin gets a buffer in front of it, and the new nets are routed
+# as before.
+extract_parasitics -for_timing -ext_model_file $rules
+set hold_pins {}
+dict for {pin slack} [hold_slacks $hold_watch] {
+    set before [expr {[dict exists $hold_before $pin] ? [dict get $hold_before $pin] : $hold_watch}]
+    if {$slack < $hold_margin && $slack < $before - 0.5} {
+        lappend hold_pins $pin
+        puts [format "eco: hold at %s %.2f ps, %.2f ps before the ECO" $pin $slack $before]
+    }
+}
+if {[llength $hold_pins]} {
+    set eco_touched {}
+    remove_fillers
+    global_route -start_incremental
+    set eco_hold {}
+    foreach pin $hold_pins {
+        insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
+            -buffer_name eco_hold -net_name eco_hold
+    }
+    foreach inst [$block getInsts] {
+        if {[string match eco_hold* [$inst getName]] && [lsearch -exact $eco_added $inst] < 0} {
+            lappend eco_hold $inst
+        }
+    }
+    set placed_before $eco_added
+    set eco_added $eco_hold
+    eco_legalize
+    set eco_added [concat $placed_before $eco_hold]
+    filler_placement $filler_cells
+    global_connect
+    check_placement
+    eco_route $bottom_layer $top_layer $reports/eco_hold_drc.rpt
+    check_route_clean $reports/eco_hold_drc.rpt
+}
+puts "eco: [llength $hold_pins] hold buffers"
 
 write_db  $eco_dir/final.odb
 write_def $eco_dir/final.def
