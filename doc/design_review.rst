@@ -559,10 +559,10 @@ findings are numbered on from the third review.
        its comment, because the frozen design's scripts stay as they are.
      - R17
    * - 31
-     - The plan described the top's change as about 8 cells. The ECO adds
+     - The plan described the top's change as about 8 cells. The ECO added
        16 (four carries at the port buffers, four sums, four flops and four
-       column inverters) and removes 2 slew buffers that drove only the
-       column heads.
+       column inverters) and removed 2 slew buffers that drove only the
+       column heads. Finding 38 later added 11 hold buffers.
      - minor
      - Section 15.2 lists the cells of both levels.
      - ``make eco-moves-top``
@@ -617,3 +617,13 @@ findings are numbered on from the third review.
      - minor
      - Fixed: the ECO's bench patch gives that model the limit slot + keep.
      - ``make xcheck-eco``
+   * - 38
+     - Found after the review, by flat timing in R18: the ECO's detailed
+       route gave 8 clock nets near its edits other wires, and 78 of the
+       top's endpoints lost 0.5 to 2.1 ps of fast-corner hold. Flat timing
+       of the ECO revision read -0.2 ps into ``u_release.tag_q[33]``.
+     - minor
+     - Fixed after release 1.0: the top's ECO gives each endpoint that it
+       lowered by more than 0.5 ps to under the 10 ps margin a buffer (11
+       buffers, 27 cells in all).
+     - ``make flat-timing-eco`` (R19)

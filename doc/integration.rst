@@ -16,11 +16,12 @@ registers are given in the interface specification and its floorplan and
 budgets in the specification. The slice's views are handed off as well, for
 flat timing of both levels and for work on the block itself.
 
-The slice is signed off. The top is not, and section 9 lists what is open.
-Figures below name the run record that made them (R16 is the whole sign-off
-of both levels on the layouts that are handed off, R12 an earlier one). Outline, pins and
-supply straps were read from the base revision's LEF abstracts by
-``scripts/block_pins.py``, which ``make handoff-base`` runs.
+Both levels of both revisions are signed off, and section 9 lists what is
+open. Figures below name the run record that made them (R18 is release 1.0,
+built and signed off from a clean checkout, R19 the top's ECO after it, R12
+an earlier run). Outline, pins and supply
+straps were read from the LEF abstracts by ``scripts/block_pins.py``, which
+``make handoff`` runs, and are the same in both revisions.
 
 2  Outline and pins
 ===================
@@ -75,15 +76,15 @@ hold in both modes.
 =======  ======  ===========================  ==========  =========================
 Clock    Port    Functional mode              Scan shift  Inside the block
 =======  ======  ===========================  ==========  =========================
-Core     clk     0.8333 ns                    10 ns       both levels, 533.3 ps
-                                                          insertion, 49.6 ps skew
+Core     clk     0.8333 ns                    10 ns       both levels, 526.6 ps
+                                                          insertion, 30.7 ps skew
 Fabric   hclk    2.5 ns, asynchronous to clk  10 ns       top only, 120.7 ps
-                                                          insertion, 2.7 ps skew
+                                                          insertion, 3.4 ps skew
 =======  ======  ===========================  ==========  =========================
 
 Insertion and skew were measured flat across both levels at the slow corner
-(R12; R16 read 526.6 ps and 30.7 ps for clk), against limits of 650 ps and
-120 ps. The top's timing views carry the
+in the base (R18), against limits of 650 ps and 120 ps. The ECO revision
+reads 527.5 ps and 31.5 ps for clk (R19). The top's timing views carry the
 insertion of each clock as its clock tree path at each corner, so that the
 core's tree can balance the block's registers against its own.
 
@@ -163,9 +164,10 @@ each such crossing (22 rows of 18 straps, 396 points a rail). The drop along
 an M7 strap between two feed points grows with the square of their distance
 (specification, section 13).
 
-The block takes 353.9 mW on the workload (R16), that is about 0.51 A on each
-rail at 0.70 V, or 1.3 mA for each feed point on average. Each slice takes
-41.76 mW of it (R16), which the top's drop analysis counts explicitly.
+The block takes 353.9 mW on the workload in both revisions (R18), that is
+about 0.51 A on each rail at 0.70 V, or 1.3 mA for each feed point on
+average. Each slice takes 41.76 mW of it (R18), which the top's drop
+analysis counts explicitly.
 
 The specification limits the static drop to 3% per rail and shares it
 between the levels, because their drops add. Sign-off states the drop as a
@@ -174,9 +176,9 @@ share of 0.70 V (27.5 mV is 3.92%). The measured drops are below.
 ==============  ==============  ============================  ======
 Part            Share of 3%     Measured                      Run
 ==============  ==============  ============================  ======
-Slice           1%              0.69% (4.86 mV) at its M5     R16
+Slice           1%              0.69% (4.86 mV) at its M5     R18
                                 pins
-Top             2%              1.65% (11.56 mV) at           R16
+Top             2%              1.67% (11.71 mV) at           R18
                                 ``u_slice2``
 Above M7        core's budget   not analysed, feed points     n/a
                                 taken as ideal
@@ -193,9 +195,11 @@ mode: with ``scan_en`` low the functional constraints apply.
 =========  ============================  ======  ===============  ======
 Chains     Flops                         Clock   Flops a chain    Run
 =========  ============================  ======  ===============  ======
-0 to 31    four through each slice       clk     680 or 681       R12
+0 to 31    four through each slice       clk     680 or 681       R18
            (4k to 4k + 3 in slice k)
-32 to 35   the top's core-domain flops   clk     at most 1,011    R12
+32 to 35   the top's core-domain flops   clk     at most 1,011    R18
+                                                 (1,015 in the
+                                                 ECO revision)
 36         the top's fabric flops        hclk    66               layout
 =========  ============================  ======  ===============  ======
 
@@ -203,8 +207,10 @@ Every chain inverts, because the scan flop has only an inverting output, and
 no chain ends on the first stage of a synchronizer. A shift through every
 chain was simulated on the final netlists, with both clocks running and with
 each clock alone, and each chain returned its pattern after exactly its
-length (R12, R13). The length of chain 36 is read from the layout's chain
-list.
+length (R12, R13, and R18 for both revisions). The chains of the top are
+read from the layout's chain list, which the scan check holds to the
+netlist flop by flop. The ECO revision places each of its four new flops
+(``u_flush_ctl.flush_bound_q``) after its ``flush_slot_q`` flop in chain 34.
 
 7  Revisions
 ============
@@ -241,6 +247,24 @@ A keep flush in the ECO revision chooses the oldest checkpoint strictly
 after (G, s). On a checkpointed branch it therefore walks from the next
 checkpoint instead of restoring in one read, within the same limit of
 6 cycles plus one per group walked.
+
+The ECO adds 7 cells to each slice and 27 to the top, where it also removes
+2, and moves no cell (specification, section 15.2). Both revisions have the
+same LEF abstracts, the same ports and the same port budgets. Their timing
+models differ only by the few picoseconds that the rerouted nets move. The
+block's figures of both revisions are below.
+
+================================  ==============  ==============  ======
+Figure                            Base            ECO             Run
+================================  ==============  ==============  ======
+Setup slack, slice                +10.2 ps        +8.9 ps         R18
+Hold slack, slice                 +6.4 ps         +6.4 ps         R18
+Setup slack, top                  +4.2 ps         +5.6 ps   R18, R19
+Hold slack, top                   +5.1 ps         +4.8 ps    R18, R19
+Flat hold, fast corner            +1.5 ps         +1.5 ps   R18, R19
+Static drop, top, worst rail      1.67%           1.67%    R18, R19
+Power on the workload             353.9 mW        353.9 mW   R18, R19
+================================  ==============  ==============  ======
 
 8  Hand-off views
 =================
@@ -295,23 +319,28 @@ the same single set.
 ---------------------------------
 
 The top timed through the slice's models was compared with flat timing of
-both levels' netlists and sign-off's parasitics (R16). The comparison is
-below.
+both levels' netlists and sign-off's parasitics. The comparison is below.
 
-=================================  ===============  ==========  ======
+=================================  ===============  ==========  ==========
 Figure                             Through models   Flat        Run
-=================================  ===============  ==========  ======
-Setup slack, func, slow corner     +4.2 ps          +7.2 ps     R16
-Hold slack, worst corner           +5.1 ps (top),   +1.5 ps     R16
+=================================  ===============  ==========  ==========
+Setup slack, func, slow, base      +4.2 ps          +7.2 ps     R18
+Hold slack, worst corner, base     +5.1 ps (top),   +1.5 ps     R18
                                    +6.4 ps (slice)
-=================================  ===============  ==========  ======
+Setup slack, func, slow, ECO       +5.6 ps    +8.5 ps     R19
+Hold slack, worst corner, ECO      +4.8 ps     +1.5 ps     R19
+                                   (top), +6.4 ps
+                                   (slice)
+=================================  ===============  ==========  ==========
 
 On the 400 paths that leave a slice by its result pins, the model reads
-1.9 to 7.7 ps below flat timing, never above it (R16, ``make
-view-accuracy``). For hold the models are optimistic: the worst hold slack
-read flat is 3.6 ps below the top's own and 4.9 ps below the slice's. A
-user of the models should keep at least 5 ps of hold margin at the block's
-ports.
+1.9 to 7.7 ps below flat timing in the base and 1.9 to 7.8 ps in the ECO
+revision, never above it (``make view-accuracy`` and its ECO twin). For
+hold the models are optimistic: the worst hold slack read flat is 3.6 ps
+below the top's own in the base. The top's input paths from
+``rob_release_tag`` read about 8.7 ps less hold flat than in the top's own
+timing, which starts them at its own mean clock arrival. A user of the
+models should keep at least 10 ps of hold margin at the block's ports.
 
 The top's own models have not been compared with flat timing. They leave out
 the path exceptions that name inner pins (``-to`` or ``-through``), which in
@@ -322,14 +351,15 @@ the shift constraints.
 9  Not signed off
 =================
 
-Both levels pass their whole sign-off (SIGNOFF PASS, R16). The following
-are open:
+Both levels of both revisions pass their whole sign-off (SIGNOFF PASS, R18
+for release 1.0, R19 for the top's ECO after it). The following are open:
 
-* The top's setup margin at sign-off is 4.2 ps, on the slices' result path
-  down the spine to the merge registers.
-* The ECO revision has no run record yet, and its views are made only once
-  its final databases exist.
+* The top's setup margin at sign-off is 4.2 ps in the base and
+  +5.6 ps in the ECO revision, on the slices' result path down the
+  spine to the merge registers.
+* The top's ECO of R19 came after release 1.0. It was checked in the
+  working build, not from a clean checkout, and has no release run.
 * The SPEF files are the flow's own extraction, since sign-off keeps none.
-* DRC passed with 12,214 markers in the slice and 119,917 in the top, in the
-  rules that stock blocks also break, which sign-off does not judge (R12).
+* DRC passed with 12,299 markers in the slice and 113,476 in the top (R18),
+  in the rules that stock blocks also break, which sign-off does not judge.
   The kit has no antenna rules, so antennas are not checked.

@@ -864,13 +864,13 @@ Level       Cells
 Slice       7 added: the increment of the stop slot in complements (4 XNOR2,
             3 OR2) between the QN pins of ``u_walk.flush_slot_q`` and the
             window compare, which now reads the stop slot
-Top         16 added: four carries (a buffer and AND2, AND3 and AND4 gates)
+Top         27 added: four carries (a buffer and AND2, AND3 and AND4 gates)
             at the port buffers of ``rob_flush_keep`` and
             ``rob_flush_slot``, ahead of their hold buffers, four XOR2 sums
             and the four ``flush_bound_q`` flops beside ``flush_slot_q``,
-            and four inverters that drive the restore command's column heads
-            from ``flush_slot_q``. 2 removed: the slew buffers that drove
-            only those column heads
+            four inverters that drive the restore command's column heads
+            from ``flush_slot_q``, and 11 hold buffers. 2 removed: the slew
+            buffers that drove only those column heads
 ==========  ==================================================================
 
 Each ``flush_bound_q`` flop takes every load of its ``flush_slot_q`` flop
@@ -880,6 +880,13 @@ flops. The carries are taken ahead of the hold buffers because the keep
 input has five of them (125 ps at the slow corner). The column nets keep
 the column's layers (M5 to M7). No cell of the base layout moves, and
 macros, clock tree, grid, pins and outline stay as they are.
+
+The router moves wires of untouched nets, clock nets among them, to make
+room for the touched ones. At the top that took up to 2.1 ps of hold from
+endpoints far from the edits, so the stage measures the fast-corner hold
+of every endpoint within 15 ps before and after, and gives each endpoint
+that it lowered by more than 0.5 ps to under the repair's margin of 10 ps a
+buffer in front of it.
 
 The reference model takes the revision from the plusarg ``+revision=eco``.
 Without it the model restores a keep flush as an ordinary flush, and the

@@ -41,10 +41,17 @@ is the synthesized standard-cell area.
    R16    rat_top    sign-off   +4.2         0           +5.1       0           0      n/a
    R17    slice ECO  sign-off   +8.9         0           +6.4       0           0      n/a
    R17    top ECO    sign-off   +5.6         0           +4.8       0           0      n/a
+   R18    rat_slice  release    +10.2        0           +6.4       0           0      2,962
+   R18    rat_top    release    +4.2         0           +5.1       0           0      n/a
+   R18    slice ECO  release    +8.9         0           +6.4       0           0      n/a
+   R18    top ECO    release    +5.6         0           +4.8       0           0      n/a
+   R19    top ECO    sign-off   +5.6    0           +4.8   0           0      n/a
    =====  =========  =========  ===========  ==========  =========  ==========  =====  ===========
 
-The records are ``r01_first_synthesis.rst`` to ``r17_eco.rst``. R17's rows are
-the ECO revision (``rat_slice_eco`` and ``rat_top_eco``). R14's rows
+The records are ``r01_first_synthesis.rst`` to ``r19_eco_hold.rst``. The rows
+of R17 to R19 named ECO are the ECO revision (``rat_slice_eco`` and
+``rat_top_eco``). R18 is release 1.0 from a clean checkout, and its rows are
+the release runs. R14's rows
 are slack runs of sign-off alone, and R15's row is the gated slice's top,
 which was reverted. R09's
 clock-tree row is its first tree, with the SRAM clocks on a shared tap.
