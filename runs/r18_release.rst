@@ -110,7 +110,8 @@ miss of section 1 stands beside them.
 4  Not run
 ==========
 
-CI was not run on the release commit itself. It ran on ``4aa71a7`` before
-it (``ci: 25 passed, 0 failed``, 47 min 35 s beside a whole sign-off run),
-and the commits between change the ECO's top stage, the GDS stream, the
-four-state check's ROB model, the scan check and records.
+CI was not run on the release commit itself. It passed on ``4aa71a7``
+before it (``ci: 25 passed, 0 failed``, 47 min 35 s beside a whole sign-off
+run) and on ``4826d02`` after it (R19). The commits between ``4aa71a7`` and
+the release change the ECO's top stage, the GDS stream, the four-state
+check's ROB model, the scan check and records.
