@@ -254,17 +254,17 @@ same LEF abstracts, the same ports and the same port budgets. Their timing
 models differ only by the few picoseconds that the rerouted nets move. The
 block's figures of both revisions are below.
 
-================================  ==============  ==============  ======
+================================  ==============  ==============  ========
 Figure                            Base            ECO             Run
-================================  ==============  ==============  ======
+================================  ==============  ==============  ========
 Setup slack, slice                +10.2 ps        +8.9 ps         R18
 Hold slack, slice                 +6.4 ps         +6.4 ps         R18
-Setup slack, top                  +4.2 ps         +5.6 ps   R18, R19
-Hold slack, top                   +5.1 ps         +4.8 ps    R18, R19
-Flat hold, fast corner            +1.5 ps         +1.5 ps   R18, R19
-Static drop, top, worst rail      1.67%           1.67%    R18, R19
-Power on the workload             353.9 mW        353.9 mW   R18, R19
-================================  ==============  ==============  ======
+Setup slack, top                  +4.2 ps         +5.6 ps         R18, R19
+Hold slack, top                   +5.1 ps         +4.8 ps         R18, R19
+Flat hold, fast corner            +1.5 ps         +1.5 ps         R18, R19
+Static drop, top, worst rail      1.67%           1.67%           R18, R19
+Power on the workload             353.9 mW        353.9 mW        R18, R19
+================================  ==============  ==============  ========
 
 8  Hand-off views
 =================
@@ -327,8 +327,8 @@ Figure                             Through models   Flat        Run
 Setup slack, func, slow, base      +4.2 ps          +7.2 ps     R18
 Hold slack, worst corner, base     +5.1 ps (top),   +1.5 ps     R18
                                    +6.4 ps (slice)
-Setup slack, func, slow, ECO       +5.6 ps    +8.5 ps     R19
-Hold slack, worst corner, ECO      +4.8 ps     +1.5 ps     R19
+Setup slack, func, slow, ECO       +5.6 ps          +8.5 ps     R19
+Hold slack, worst corner, ECO      +4.8 ps          +1.5 ps     R19
                                    (top), +6.4 ps
                                    (slice)
 =================================  ===============  ==========  ==========

@@ -2,9 +2,9 @@
 .. r17_eco.rst  Late change as an ECO on the routed layouts
 .. ============================================================================
 
-=============================================
+================================================
 R17  Late change as an ECO on the routed layouts
-=============================================
+================================================
 
 The keep flush of the specification, section 15, was applied as a stage of
 each level on the base revision's final database (``make eco-slice``,

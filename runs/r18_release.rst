@@ -2,9 +2,9 @@
 .. r18_release.rst  Release 1.0 from a clean checkout
 .. ============================================================================
 
-====================================
+======================================
 R18  Release 1.0 from a clean checkout
-====================================
+======================================
 
 Release 1.0 is commit ``b20d098``. It was cloned into an empty folder, with
 ``build/`` a link to an empty folder, and built and checked there with an

@@ -2,9 +2,9 @@
 .. r19_eco_hold.rst  Hold of the paths that the top's ECO disturbed
 .. ============================================================================
 
-=================================================
+===================================================
 R19  Hold of the paths that the top's ECO disturbed
-=================================================
+===================================================
 
 Release 1.0 (R18) missed one own check: flat timing of the ECO revision read
 -0.2 ps of hold at the fast corner, from ``rob_release_tag[45]`` into

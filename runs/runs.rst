@@ -45,7 +45,7 @@ is the synthesized standard-cell area.
    R18    rat_top    release    +4.2         0           +5.1       0           0      n/a
    R18    slice ECO  release    +8.9         0           +6.4       0           0      n/a
    R18    top ECO    release    +5.6         0           +4.8       0           0      n/a
-   R19    top ECO    sign-off   +5.6    0           +4.8   0           0      n/a
+   R19    top ECO    sign-off   +5.6         0           +4.8       0           0      n/a
    =====  =========  =========  ===========  ==========  =========  ==========  =====  ===========
 
 The records are ``r01_first_synthesis.rst`` to ``r19_eco_hold.rst``. The rows
