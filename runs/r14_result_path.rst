@@ -88,7 +88,7 @@ fails on the layouts before the fix (11.4 ps) and passes after it.
 3  Not done
 ===========
 
-The other causes that issue 8 lists (the spine's repeater plan, scheduled
+The other candidate causes (the spine's repeater plan, scheduled
 skew on the dispatch registers, the override's logic form) were not needed
 and not changed. A delay of two buffers behind the dispatch registers'
 clock gate was written and left out again, because it would have put those
