@@ -325,7 +325,7 @@ The following weaknesses are open:
 * The run of ``+test=reset_both`` on the final netlists is one seed of the
   scan shift simulation, outside the sign-off command, with zero cell delays
   apart from the flops' clock-to-output delay.
-* Four surviving mutants change no output under any legal input (section
+* Five surviving mutants change no output under any legal input (section
   8). They stay counted as survivors by the sign-off command.
 
 8  Mutants
@@ -338,26 +338,28 @@ each, or the section that shows why no test can. Mutant numbers are those of
 the command's draw, which follows the RTL text and so stays fixed while the
 RTL is frozen. A mutant of ``rat_slice`` is present in all eight slices.
 
-=========  ======  ===================================================  ===============================
-Level      Mutant  Change                                               Outcome
-=========  ======  ===================================================  ===============================
-rat_slice  2       Walk undo: at slot 5, a writer at slot 0 is not      caught by ``review_walk``
-                   seen as lower, so both prior tags are merged         (one entry at slots 0 and 5)
-rat_slice  22      Walk undo: a writer at one slot counts as the        caught by ``review_walk``
-                   lowest even above another, so prior tags are merged  (one entry at all ten slots)
-rat_slice  11      Checkpoint snapshot: bit 3 of the tag of pop rank    caught by ``review_ckpt``
-                   5 inverted                                           (nine writes before a branch)
-rat_slice  110     Free list: the tenth release of a burst from tail    caught by ``review_stall``
-                   column 7 of row 12 is not written to ring row 14     (bursts at tail column 7)
-rat_slice  102     Free list: ring position 55 written at every write   no output changes (8.1)
-                   of its row
-rat_slice  103     Checkpoint capture: the second checkpoint claims     no output changes (8.2)
-                   both banks
-rat_top    13      History SRAM of ``u_slice0``: bit 2 of slot 0's new  no output changes (8.3)
-                   tag inverted at the write data
-rat_top    104     Free list of ``u_slice4``: the clock of one ring     no output changes (8.4)
-                   row runs at every edge
-=========  ======  ===================================================  ===============================
+=============  ======  ===================================================  ===============================
+Level          Mutant  Change                                               Outcome
+=============  ======  ===================================================  ===============================
+rat_slice      2       Walk undo: at slot 5, a writer at slot 0 is not      caught by ``review_walk``
+                       seen as lower, so both prior tags are merged         (one entry at slots 0 and 5)
+rat_slice      22      Walk undo: a writer at one slot counts as the        caught by ``review_walk``
+                       lowest even above another, so prior tags are merged  (one entry at all ten slots)
+rat_slice      11      Checkpoint snapshot: bit 3 of the tag of pop rank    caught by ``review_ckpt``
+                       5 inverted                                           (nine writes before a branch)
+rat_slice      110     Free list: the tenth release of a burst from tail    caught by ``review_stall``
+                       column 7 of row 12 is not written to ring row 14     (bursts at tail column 7)
+rat_slice      102     Free list: ring position 55 written at every write   no output changes (8.1)
+                       of its row
+rat_slice      103     Checkpoint capture: the second checkpoint claims     no output changes (8.2)
+                       both banks
+rat_top        13      History SRAM of ``u_slice0``: bit 2 of slot 0's new  no output changes (8.3)
+                       tag inverted at the write data
+rat_top        104     Free list of ``u_slice4``: the clock of one ring     no output changes (8.4)
+                       row runs at every edge
+rat_slice_eco  108     Free list (second revision's RTL): the enable of     no output changes (8.4)
+                       one ring row's clock gate stuck at 1
+=============  ======  ===================================================  ===============================
 
 Each new test was run against its mutant before the whole check was
 repeated, and each reaches the mutated logic for every entry, rank, bank or
@@ -408,6 +410,26 @@ output uses, but at the top level it left this one a survivor.
 8.4  Ring row clock
 -------------------
 
-Each ring entry loads only under its own write enable or the reset, so a row
-clock that runs at more edges changes no flop. The slice-level run proves
-the same change equivalent (its mutant 108, the whole row enable stuck at 1).
+Each ring row of eight entries is clocked through its own gate, enabled by
+``row_write[r] | reset``. ``row_write[r]`` has no other reader. An entry of
+the row loads only when the reset sets it or when its own ``ring_write`` is
+set, and otherwise keeps its value at a clock edge. A mutant that runs the
+row's clock at more edges therefore changes the row only if some entry's
+``ring_write`` can be set while ``row_write[r]`` is clear, and it cannot:
+
+* A near write to row r needs the row to hold the tail and a release to
+  land, and ``row_write[r]`` then has its first term set.
+* A write to the next row needs a release placed at span position 8 or
+  higher. ``place_end`` marks the position one past the last placed release,
+  so it has a bit at position 9 or higher and ``spill_next`` is set, which
+  sets the second term of the next row's ``row_write``.
+* The write of span position 16 into the row after that sets
+  ``place_end`` at position 17 and so ``spill_far``, the third term.
+
+Under ``scan_en`` the gate is open in both designs. So no flop of the ring
+takes another value, and no output can show the change. The same holds for
+the top's mutant 104 (one slice's row clock) and for the second revision's
+slice mutant 108 (``row_write[r]`` stuck at 1), because the late change
+leaves the free list as it is. The base revision's slice-level run sets
+that mutant aside by rule as equivalent, while the second revision's run
+drew it and counted it as a survivor.
