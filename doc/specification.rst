@@ -602,9 +602,16 @@ trunk on M6 and M7 to the next row or, from the last row, to the merge in
 the south strip. Top signals route on M2 to M7.
 
 The top's grid has follow-pin rails on M1 and M2 and M5 straps in the strips
-and the spine. M6 straps, 0.288 um wide at a pitch of 10.8 um, are joined to
-the slices' M5 pins. M7 straps, 0.544 um wide at a pitch of 10.88 um, are the
-top's supply pins.
+and the spine. M6 straps, 0.288 um wide at a pitch of 10.8 um, cover the top
+outside the slices and their 1 um halos. Over each slice the grid step places
+M6 straps of its own, joined to the slice's M5 pins, in VSS and VDD pairs
+0.384 um apart. Their places are taken from the slice's abstract. The outer
+strap of the first and last pair stands 0.2 um in from the ends of the M5
+supply pins, and the pairs are evenly spaced in the smallest even number of
+steps no longer than 10.8 um, so that one pair also stands over the middle
+of the pins. The 99.36 um slice gets 10 steps of 9.8576 um. The straps must
+meet the rule of section 13 on the slice's injection points. M7 straps,
+0.544 um wide at a pitch of 10.88 um, are the top's supply pins.
 
 The top's signal pins are placed as below. Pins stand at least four tracks
 apart, and the clock and reset pins sit in the middle of the south edge.
@@ -708,16 +715,18 @@ thicker grid to spread the current, which is the reason the feed points are
 taken at its strap crossings.
 
 The analysis takes a hardened block's current in where its supply pins
-begin, end and are centred, so each slice's current enters at 0.012,
-49.68 and 99.348 um up each of its 0.12 um M5 pins. The narrow pins carry it
+begin, end and are centred. In the slice's abstract each supply pin is an M5
+strap with a 24 nm shape at each end, and the points are the middles of the
+end shapes and of the pin, so each slice's current enters at 0.012, 49.68
+and 99.348 um up each of its 0.12 um M5 pins. The narrow pins carry it
 poorly (3.9 ohm per um), and with the core's M6 straps every 10.8 um over
 the slices the pins' ends lay up to 9.6 um from the nearest strap, which
-gave 93% of the first analysed drop (R15). The top therefore puts its own
-M6 straps over each slice, a VSS and VDD pair every 9.8576 um from 0.2 um
-above the slice's edge, so that a strap of each net passes within 0.6 um of
-each of those points. Only the 0.288 um strap has a via rule to the pins
-whose cuts fill the strap's width, as the rule deck asks. The measured drops
-are recorded in the runs record.
+gave 93% of the first analysed drop (R15). Each of these points must
+therefore lie within 0.6 um of a V5 of its net on the same pin. The top's M6
+straps over the slices are placed for this (section 10.3), and a project
+check fails the top's final layout when any point is farther. Only the
+0.288 um strap has a via rule to the pins whose cuts fill the strap's width,
+as the rule deck asks. The measured drops are recorded in the runs record.
 
 14  Test
 ========

@@ -102,6 +102,10 @@ set rail_width       0.018
 set m5_width         0.12
 set m5_spacing       0.072
 set m5_pitch         5.4
+
+# The slices' own M6 straps take this width and spacing, and pdn.tcl sets
+# their pitch from the slice's abstract. Only the 0.288 um width has a via
+# rule to the slices' M5 pins whose cuts fill the strap.
 set m6_width         0.288
 set m6_spacing       0.096
 set m6_pitch         10.8
@@ -111,15 +115,6 @@ set m7_pitch         10.88
 
 # V6 cuts 78 nm apart keep the 45 nm spacing that the rule deck asks for
 set m6_m7_cut_pitch  0.078
-
-# M6 straps over the slices, in place of the core's, at offsets from each
-# slice's lower edge. The drop analysis takes a slice's current in at 0.012,
-# 49.68 and 99.348 um up each of its M5 supply pins. A VSS and VDD pair every
-# 9.8576 um from 0.2 um puts a strap of each net within 0.6 um of all three
-# (VSS at 0.2, 49.49 and 98.78, VDD at 0.584, 49.874 and 99.164). Only the
-# 0.288 um width has a via rule to the pins that fills the strap's width.
-set slice_m6_pitch   9.8576
-set slice_m6_offset  0.2
 
 # ----------------------------------------------------------------------------
 # Placement
