@@ -49,8 +49,11 @@ puts "final: $port_splits output ports split from the loads inside the slice"
 global_connect
 detailed_placement
 
+# The repair starts from this extraction, whose figures are not reported.
+# The port buffers and splits leave nets open, or on old wires, until the
+# repair routes them again.
 extract_parasitics -for_timing -ext_model_file $rules
-report_stage_timing routed
+puts "routed: timing not reported until the port nets are routed again"
 
 repair_routed_timing \
     -rounds       $eco_rounds \

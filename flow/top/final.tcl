@@ -46,8 +46,11 @@ set port_buffers [buffer_bare_ports $port_buffer_in $port_buffer_out $port_buffe
 puts "final: $port_buffers port buffers added"
 detailed_placement
 
+# The repair starts from this extraction, whose figures are not reported.
+# The port buffers leave nets open, or on old wires, until the
+# repair routes them again.
 extract_parasitics -for_timing -ext_model_file $rules
-report_stage_timing routed
+puts "routed: timing not reported until the port nets are routed again"
 
 repair_routed_timing \
     -rounds       $eco_rounds \
