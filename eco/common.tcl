@@ -155,44 +155,60 @@ proc eco_is_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# Inputs of the column repeaters behind a net's buffers and inverters, each
-# with the number of inverters on the way. The buffers passed are kept for
-# eco_remove_idle_buffers.
+proc eco_is_column {inst} {
+    return [string match column_* [$inst getName]]
+}
+
+# A buffer or inverter whose loads are all column repeaters, directly or
+# through other such buffers
+proc eco_column_only {inst} {
+    set loads [eco_loads [eco_net $inst Y]]
+    if {![llength $loads]} {
+        return 0
+    }
+    foreach load $loads {
+        set load_inst [lindex $load 0]
+        if {![eco_is_column $load_inst] &&
+            !([eco_is_buffer $load_inst] && [eco_column_only $load_inst])} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Inputs that lead only to column repeaters behind a net's buffers and
+# inverters, each with the number of inverters on the way: a repeater's
+# own input, or that of the first buffer whose loads are all repeaters, so
+# that such buffers keep their loads. The buffers passed on the way also
+# drive other loads, and are kept for eco_check_buffers.
 proc eco_column_loads {net parity} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match column_* [$inst getName]]} {
-            lappend found [list $inst [[$iterm getMTerm] getName] $parity]
+        set pin  [[$iterm getMTerm] getName]
+        if {[eco_is_column $inst]} {
+            lappend found [list $inst $pin $parity]
         } elseif {[eco_is_buffer $inst]} {
-            lappend ::eco_tree $inst
-            set inverts [string match INV* [[$inst getMaster] getName]]
-            lappend found {*}[eco_column_loads [eco_net $inst Y] [expr {$parity + $inverts}]]
+            if {[eco_column_only $inst]} {
+                lappend found [list $inst $pin $parity]
+            } else {
+                lappend ::eco_tree $inst
+                set inverts [string match INV* [[$inst getMaster] getName]]
+                lappend found {*}[eco_column_loads [eco_net $inst Y] [expr {$parity + $inverts}]]
+            }
         }
     }
     return $found
 }
 
-# Buffers of the traced trees that drive nothing once their loads have
-# moved are taken out, with their output nets.
-proc eco_remove_idle_buffers {} {
-    set removed 1
-    while {$removed} {
-        set removed 0
-        set kept {}
-        foreach inst $::eco_tree {
-            set net [[$inst findITerm Y] getNet]
-            if {$net ne "NULL" && ![llength [eco_loads $net]]} {
-                eco_touch [eco_net $inst A]
-                puts "eco: [$inst getName] drives nothing and is removed"
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $net
-                set removed 1
-            } else {
-                lappend kept $inst
-            }
+# Every buffer passed must still drive a load once the column inputs have
+# moved, so that the ECO removes no cell of the base layout.
+proc eco_check_buffers {} {
+    foreach inst $::eco_tree {
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ![llength [eco_loads $net]]} {
+            error "eco: [$inst getName] would drive nothing"
         }
-        set ::eco_tree $kept
     }
 }

@@ -197,7 +197,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
     }
     puts "eco: flush_slot_q\[$bit\]: [llength $moved] loads to flush_bound_q\[$bit\]"
 }
-eco_remove_idle_buffers
+eco_check_buffers
 global_connect
 
 # The nets to the column heads keep the column's layers, as the flow's own

@@ -123,13 +123,12 @@ reason = "held by the core side from its acknowledge toggle until the next reque
 
 # The ECO starts from the base revision's final layout, on the views of the
 # slice's ECO layout. The flush bound flops are new sinks on the slot
-# register's clock leaf, and two slew buffers that drove only the restore
-# command's column are removed with their loads.
+# register's clock leaf. The ECO removes no cell.
 [frozen]
 start  = "build/rat_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_flush_ctl.flush_bound_q*", "load_slew22393", "load_slew22394"]
-reason = "the flush bound flops join the slot register's clock leaf, and the column's own slew buffers go with their loads"
+except = ["u_flush_ctl.flush_bound_q*"]
+reason = "the flush bound flops of the late change join the slot register's clock leaf"
 
 # Cells that the ECO adds, resizes or moves, against 40 at the top
 [[goal]]
