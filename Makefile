@@ -453,6 +453,12 @@ scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 slvt-share: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)
 	python3 scripts/slvt_share.py --slice $(SCAN_SLICE_NETLIST) --top $(SCAN_TOP_NETLIST)
 
+# The slices' M6 straps at the top against the points where the drop
+# analysis takes each slice's current in
+.PHONY: strap-check
+strap-check: $(CHECK_TOP_DIR)/final.odb
+	python3 scripts/strap_check.py --def $(CHECK_TOP_DIR)/final.def --lef $(CHECK_SLICE_DIR)/rat_slice.lef
+
 # Floorplan figures of a stage's layout, the placed one unless SLICE_STAGE
 # or TOP_STAGE names another. The slice's bars (density east of the history
 # SRAM, chains traced flop to flop) hold for placement, before the tree and
@@ -513,3 +519,9 @@ clean:
 # ----------------------------------------------------------------------------
 
 include eco/eco.mk
+
+# ----------------------------------------------------------------------------
+# Checks on bad inputs
+# ----------------------------------------------------------------------------
+
+include tests/cases/cases.mk

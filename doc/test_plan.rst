@@ -433,3 +433,131 @@ slice mutant 108 (``row_write[r]`` stuck at 1), because the late change
 leaves the free list as it is. The base revision's slice-level run sets
 that mutant aside by rule as equivalent, while the second revision's run
 drew it and counted it as a survivor.
+
+9  Project checks on bad inputs
+===============================
+
+Every check that the project writes is run on a bad input by ``make
+check-cases``, which CI runs. The case script (``tests/cases/cases.py``)
+makes each input under ``build/cases/``, either as a small edit of a built
+layout, netlist, view or chain record as it stands, or as a small file
+written from scratch, runs the check on it and requires both its exit code
+and its verdict line. No layout stage is started, and the whole run takes
+about 30 s on one core. The floorplan and utilization checks read an edited
+copy of the placed DEF in place of the database. The scan shift script
+holds the top's chain record to the chains traced in the netlist before it
+starts the simulator, so its case ends there.
+
+The cases and the answers that the checks gave on the working build are
+listed in the following table. Each check exits with 1 on its bad input,
+and the ECO check passes the base slice's final DEF against itself with 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 52
+
+   * - Check
+     - Bad input
+     - Answer
+   * - ECO cells and moves
+     - the base slice's final DEF as its own ECO
+     - ``eco_moves: PASS``
+   * - ECO cells and moves
+     - one logic cell moved 20 um east
+     - ``eco_moves: FAIL 1 move over 10 um (_21775_ 20.000 um)``
+   * - ECO cells and moves
+     - 200 RVT cells swapped to their LVT twin
+     - ``eco_moves: FAIL 200 cells changed, more than 150``
+   * - ECO cells and moves
+     - the first place written with a bracket
+     - ``eco_moves: FAIL build/cases/eco_moves/garbled/garbled.def:425:
+       cannot read the place of component FILLER_0_1002``
+   * - ECO cells and moves
+     - the DEF cut short at ``END NETS``
+     - ``eco_moves: FAIL build/cases/eco_moves/cut/cut.def:833231: NETS
+       section not ended``
+   * - ECO cells and moves
+     - one supply wire twice as wide
+     - ``eco_moves: FAIL the grid differs from the base's``
+   * - ECO cells and moves
+     - no ECO DEF
+     - ``eco_moves: FAIL cannot open build/cases/eco_moves/missing/none.def:
+       No such file or directory``
+   * - Scan chain record
+     - the top's record with the flop at chain 34, position 167 renamed
+     - ``scan_sim: record chain 34: 1011 flops, netlist 1011, first differs
+       at position 167``
+   * - Slice model accuracy
+     - one endpoint's model slack 3 ps above flat
+     - ``view_accuracy: u_merge.data_q[457]$_SDFF_PP0_/D: model 15.4 ps is
+       optimistic against flat 12.4 ps``
+   * - Slice model accuracy
+     - one endpoint's model slack 9.5 ps below flat
+     - ``view_accuracy: u_merge.data_q[198]$_SDFF_PP0_/D: model 31.7 ps, flat
+       41.2 ps, 9.5 ps pessimistic``
+   * - Slice model accuracy
+     - one endpoint's model slack not a number (``nan``)
+     - ``view_accuracy: FAIL, build/cases/view_accuracy/unread/model.tsv: no
+       slack for u_merge.data_q[198]$_SDFF_PP0_/D (nan)``
+   * - Slices' power entry at the top
+     - a slice run that gives 2% more than the entry
+     - ``slice_power: FAIL, the entry is 1.96% off``
+   * - Feed points
+     - the top's final DEF with its westmost VDD strap on M7 moved 0.54 um
+       east, compared with the sign-off table as in CI
+     - ``build/cases/feed_points/moved/feed_points.toml
+       signoff/rat_top.power.toml differ: byte 239, line 7``
+   * - Feed points
+     - the slice's final DEF, which has no M7
+     - ``feed_points: no M7 straps for VDD, VSS``
+   * - SLVT share
+     - the slice's final netlist with RVT cells swapped to SLVT up to 33%
+     - ``slvt slice  FAIL   33.0% SLVT of 25,589 cells (RVT 11,013, LVT
+       6,131, SLVT 8,445), limit 32%, ...``
+   * - Idle power
+     - power figures of both windows in which the block idles at 23.8% of
+       full load
+     - ``idle power whole (top and 8 slices): full 96.000 mW, idle 22.800
+       mW, idle/full 23.8% against 15%; FAIL``
+   * - Utilization and channels
+     - the placed top with ``u_slice1`` 4.32 um further south
+     - ``util channels     FAIL  6 channels between slices of 10.800, 2.160,
+       6.480 um, limit 10.0 um``
+   * - Slice floorplan
+     - the placed slice with the history SRAM turned from FN to N
+     - ``check macros         FAIL  6 checkpoint SRAMs, 1 history SRAM, the
+       history SRAM is R0, channel 6.88 um``
+   * - Top floorplan
+     - the placed top with ``u_slice4`` turned from FN to N
+     - ``check slices         FAIL  8 instances of rat_slice, ..., u_slice4
+       is R0``, then ``check: 1 failed``
+   * - Hand-off manifest
+     - a revision folder that lacks a listed netlist and holds an old GDS
+     - ``handoff_manifest: base FAILED, 2 faults``
+   * - Liberty arcs
+     - the slice's slow view with the timing groups of ``free_count[8]``
+       taken out
+     - ``liberty_arcs:   no arc: free_count[8]``
+   * - Drop attribution
+     - a feed point 1 um off the only M7 strap's foot
+     - ``ir_split: no feed point of VDD from
+       build/cases/ir_split/feed/power.toml is a node of the analysis``
+   * - Drop attribution
+     - segment currents ten times those of the analysis' own drop
+     - ``ir_split: FAIL, traced 32.67 mV is 900.0% from the analysis' 3.27
+       mV, more than 5%``
+   * - Slice straps at the top
+     - the top's final DEF with the slices' M6 straps placed for a slice
+       2.16 um taller
+     - ``strap_check: FAIL, 512 of 768 points farther than 0.6 um from a V5
+       of their net``
+
+The first run of these cases found two checks that passed a bad input.
+The accuracy script compared each endpoint's slacks by two inequalities,
+which a slack that is not a number makes both false, and the drop
+attribution printed its traced drop beside the analysis' own without
+judging the gap. Both now fail: the accuracy script on any slack that is
+not a finite number, and the attribution when the traced drop lies more
+than 5% from the analysis' (it reads 2.0% on the top of R16). The case
+script can mark a case open, so that it prints OPEN and does not fail the
+run, and no case is marked so.

@@ -20,7 +20,7 @@ ECO_SLICE_CELLS := 150
 ECO_TOP_CELLS   := 40
 ECO_MOVE_UM     := 10
 
-.PHONY: eco-moves-slice eco-moves-top eco-moves-selftest
+.PHONY: eco-moves-slice eco-moves-top
 eco-moves-slice: $(SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/final.odb
 	python3 scripts/eco_moves.py --base $(SLICE_DIR)/final.def --eco $(ECO_SLICE_DIR)/final.def \
 	    --max-changed $(ECO_SLICE_CELLS) --max-move-um $(ECO_MOVE_UM) --report $(ECO_MOVES_DIR)/rat_slice.tsv
@@ -29,56 +29,8 @@ eco-moves-top: $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
 	python3 scripts/eco_moves.py --base $(TOP_DIR)/final.def --eco $(ECO_TOP_DIR)/final.def \
 	    --max-changed $(ECO_TOP_CELLS) --max-move-um $(ECO_MOVE_UM) --report $(ECO_MOVES_DIR)/rat_top.tsv
 
-# The script has to pass the base slice's DEF against itself, and fail on a
-# missing file and on copies of the DEF with one cell moved 20 um, with 200
-# cells swapped to their LVT twin, with a place it cannot read, cut short
-# before the end of its nets, and with one supply wire of another width.
-ECO_SELFTEST := $(ECO_MOVES_DIR)/selftest
-
-# $(1) case, $(2) DEF taken as the ECO's, $(3) exit code and $(4) last line
-# that the script must give
-define eco_moves_case
-	@status=0; \
-	python3 scripts/eco_moves.py --base $(SLICE_DIR)/final.def --eco $(2) --max-changed $(ECO_SLICE_CELLS) \
-	    --max-move-um $(ECO_MOVE_UM) > $(ECO_SELFTEST)/$(1).log 2>&1 || status=$$?; \
-	verdict=$$(tail -1 $(ECO_SELFTEST)/$(1).log); \
-	if [ $$status -eq $(3) ] && grep -Eq '$(4)' <<< "$$verdict"; then \
-	    echo "eco-moves-selftest: $(1): exit $$status, $$verdict"; \
-	else \
-	    echo "eco-moves-selftest: $(1): exit $$status, $$verdict; expected exit $(3) and '$(4)'"; \
-	    exit 1; \
-	fi
-endef
-
-eco-moves-selftest: $(SLICE_DIR)/final.odb
-	@rm -rf $(ECO_SELFTEST)
-	@mkdir -p $(ECO_SELFTEST)
-	@awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
-	     /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	     inside && !done && $$1 == "-" && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ && match($$0, /PLACED \( -?[0-9]+ /) { \
-	         split(substr($$0, RSTART, RLENGTH), field, " "); \
-	         $$0 = substr($$0, 1, RSTART - 1) "PLACED ( " (field[3] + 20 * units) " " substr($$0, RSTART + RLENGTH); \
-	         done = 1 } \
-	     { print }' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/moved.def
-	@awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	     inside && count < 200 && $$1 == "-" && $$3 ~ /^[A-Z].*_ASAP7_75t_R$$/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ { \
-	         sub(/_ASAP7_75t_R /, "_ASAP7_75t_L "); count++ } \
-	     { print }' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/resized.def
-	@awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	     inside && !done && $$1 == "-" && /PLACED \(/ { sub(/PLACED \(/, "PLACED ["); done = 1 } \
-	     { print }' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/garbled.def
-	@sed '/^END NETS/,$$d' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/cut.def
-	@awk '/^SPECIALNETS / { inside = 1 } /^END SPECIALNETS/ { inside = 0 } \
-	     inside && !done && /ROUTED M[0-9]+ [0-9]+/ { sub(/ROUTED M[0-9]+ [0-9]+/, "& 0"); sub(/ [0-9]+ 0/, " 1"); done = 1 } \
-	     { print }' $(SLICE_DIR)/final.def > $(ECO_SELFTEST)/grid.def
-	$(call eco_moves_case,same,$(SLICE_DIR)/final.def,0,^eco_moves: PASS$$)
-	$(call eco_moves_case,moved,$(ECO_SELFTEST)/moved.def,1,^eco_moves: FAIL 1 move over $(ECO_MOVE_UM) um)
-	$(call eco_moves_case,resized,$(ECO_SELFTEST)/resized.def,1,^eco_moves: FAIL 200 cells changed)
-	$(call eco_moves_case,garbled,$(ECO_SELFTEST)/garbled.def,1,^eco_moves: FAIL .*cannot read the place)
-	$(call eco_moves_case,cut,$(ECO_SELFTEST)/cut.def,1,^eco_moves: FAIL .*NETS section not ended)
-	$(call eco_moves_case,grid,$(ECO_SELFTEST)/grid.def,1,^eco_moves: FAIL the grid differs)
-	$(call eco_moves_case,missing,$(ECO_SELFTEST)/none.def,1,^eco_moves: FAIL cannot open)
-	@echo "eco-moves-selftest: pass"
+# The script's cases on bad DEFs are in tests/cases (make check-cases
+# CASES=eco_moves).
 
 # ----------------------------------------------------------------------------
 # Equivalence, scan and four-state checks
@@ -131,9 +83,12 @@ xcheck-eco: $(ECO_XCHECK_LIST)
 # SLVT share, floorplan figures and power
 # ----------------------------------------------------------------------------
 
-.PHONY: slvt-share-eco utilization-slice-eco utilization-top-eco power-idle-eco
+.PHONY: slvt-share-eco strap-check-eco utilization-slice-eco utilization-top-eco power-idle-eco
 slvt-share-eco: $(ECO_SLICE_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
 	$(MAKE) slvt-share $(ECO_CHECK_INPUTS)
+
+strap-check-eco: $(ECO_TOP_DIR)/final.odb
+	$(MAKE) strap-check $(ECO_CHECK_INPUTS)
 
 # The ECO revision has no placed layout, so both levels are measured on the
 # final one. There the slice's density east of the history SRAM, a

@@ -44,6 +44,8 @@ steps="
     eco-top         8  top-final,eco-slice,eco-sources
     eco-top-layout  7  eco-top
     top-feed        1  top-final
+    top-straps      1  top-final
+    check-cases     1  top-final
     top-equiv       4  top-final
     top-layout      7  top-final
     top-function    5  -
@@ -81,6 +83,10 @@ run_step() {
         top-feed)
             python3 scripts/feed_points.py --def "$top/final.def" --out "$top/feed_points.toml" &&
                 cmp "$top/feed_points.toml" signoff/rat_top.power.toml ;;
+        top-straps)
+            make -o "$top/final.odb" strap-check ;;
+        check-cases)
+            make check-cases ;;
         top-equiv)
             make -o "$top/final.odb" -o "$slice/rat_slice_slow.lib" equiv-top EQUIV_THREADS="$cores" ;;
         top-layout)
@@ -118,7 +124,7 @@ run_step() {
                 -o "$eco/rat_slice/final.odb" -o "$eco/rtl/patched" eco-top synth-top-eco ;;
         eco-moves)
             make -o "$slice/final.odb" -o "$top/final.odb" -o "$eco/rat_slice/final.odb" \
-                -o "$eco/rat_top/final.odb" eco-moves-slice eco-moves-top eco-moves-selftest ;;
+                -o "$eco/rat_top/final.odb" eco-moves-slice eco-moves-top ;;
         eco-top-layout)
             signoff run signoff/rat_top_eco.toml -j "$cores" --only "frozen,$layout_checks" \
                 --out build/signoff/rat_top_eco.layout ;;

@@ -32,6 +32,8 @@ def parse_args():
     parser.add_argument("--clock-tree-built", action="store_true")
     parser.add_argument("--levels", default="rat_slice,rat_top")
     parser.add_argument("--activity", default="", help="folder of an earlier activity run, reused as it is")
+    parser.add_argument("--power-logs", default="",
+                        help="folder of earlier power runs (LEVEL.WINDOW.log), judged without running the layout tool")
     return parser.parse_args()
 
 
@@ -103,7 +105,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     layout = shlex.split(os.environ.get("PNR", ""))
-    if not layout:
+    if not layout and not args.power_logs:
         raise Failure("PNR names no layout tool command")
     levels = args.levels.split(",")
     for level in levels:
@@ -111,6 +113,8 @@ def main():
             raise Failure(f"unknown level {level}")
 
     # Activity of the two windows
+    if args.power_logs and not args.activity:
+        raise Failure("--power-logs needs --activity, the run that the logs were measured on")
     if args.activity:
         activity = Path(args.activity)
         print(f"idle power: activity reused from {activity}")
@@ -130,6 +134,15 @@ def main():
     missing = []
     for level in levels:
         design, spef, scopes = inputs[level]
+        if args.power_logs:
+            for window in WINDOWS:
+                log = Path(args.power_logs) / f"{level}.{window}.log"
+                if not log.is_file():
+                    raise Failure(f"no {log}")
+                power[(level, window)] = parse_power(log, level, window,
+                                                     [scope.split("/")[-1] for scope in scopes],
+                                                     windows[window])
+            continue
         if not Path(design).is_file():
             missing.append(f"{level}: no {design}")
             continue

@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--sources", required=True, help="power table with the feed points")
     parser.add_argument("--box", type=float, nargs=4, help="outline of a block to trace, in um")
     parser.add_argument("--pin-layer", default="M5", help="layer of the block's supply pins")
+    parser.add_argument("--tolerance", type=float, default=0.05,
+                        help="largest share by which the traced drop may differ from the analysis'")
     args = parser.parse_args()
 
     widths, vias = read_def(args.def_file, args.net)
@@ -178,6 +180,13 @@ def main():
     for kind in ORDER + sorted(CUT):
         if split[kind]:
             print(f"ir_split: {kind:3s} {split[kind] * 1e3:7.2f} mV  {100 * split[kind] / total:5.1f}%")
+
+    # The split stands only where the traced path gives the analysis' drop
+    gap = abs(total - worst[0]) / worst[0] if worst[0] > 0 else math.inf
+    if gap > args.tolerance:
+        sys.exit(f"ir_split: FAIL, traced {total * 1e3:.2f} mV is {100 * gap:.1f}% from the analysis' "
+                 f"{worst[0] * 1e3:.2f} mV, more than {100 * args.tolerance:.0f}%")
+    print(f"ir_split: PASS, traced within {100 * gap:.1f}% of the analysis' drop")
 
 
 main()

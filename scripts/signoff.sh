@@ -50,7 +50,9 @@ steps="
     util-slice          1  slvt-share
     util-top            1  util-slice
     idle-power          4  util-top
-    moves-eco           1  idle-power
+    straps              1  idle-power
+    cases               1  straps
+    moves-eco           1  cases
     equiv-slice-eco     4  moves-eco
     equiv-top-eco       4  equiv-slice-eco
     scan-slice-eco      4  equiv-top-eco
@@ -59,7 +61,8 @@ steps="
     slvt-share-eco      1  xcheck-eco
     util-slice-eco      1  slvt-share-eco
     util-top-eco        1  util-slice-eco
-    idle-power-eco      4  util-top-eco
+    straps-eco          1  util-top-eco
+    idle-power-eco      4  straps-eco
 "
 
 # Databases, views and sources that the later steps must not rebuild
@@ -118,7 +121,9 @@ run_step() {
         util-top)       make "${kept[@]}" utilization-top TOP_STAGE=final ;;
         idle-power)     make "${kept[@]}" power-idle ;;
 
-        moves-eco)      make "${kept[@]}" eco-moves-slice eco-moves-top eco-moves-selftest ;;
+        straps)         make "${kept[@]}" strap-check ;;
+        cases)          make check-cases ;;
+        moves-eco)      make "${kept[@]}" eco-moves-slice eco-moves-top ;;
         equiv-slice-eco) make "${kept[@]}" equiv-slice-eco EQUIV_THREADS="$cores" ;;
         equiv-top-eco)  make "${kept[@]}" equiv-top-eco EQUIV_THREADS="$cores" ;;
         scan-slice-eco) make "${kept[@]}" scan-sim-slice-eco ;;
@@ -127,6 +132,7 @@ run_step() {
         slvt-share-eco) make "${kept[@]}" slvt-share-eco ;;
         util-slice-eco) make "${kept[@]}" utilization-slice-eco ;;
         util-top-eco)   make "${kept[@]}" utilization-top-eco ;;
+        straps-eco)     make "${kept[@]}" strap-check-eco ;;
         idle-power-eco) make "${kept[@]}" power-idle-eco ;;
 
         *)
@@ -140,5 +146,5 @@ run_step() {
 # ----------------------------------------------------------------------------
 
 run_name=signoff
-figure_lines="^SIGNOFF\|^eco_moves: \(changed\|PASS\|FAIL\)\|^equivalence\|^scan_sim\|^XCHECK\|^slvt\|^check\|^util\|^idle\|^flat\|^view_accuracy\|^slice_power"
+figure_lines="^SIGNOFF\|^strap_check: \(PASS\|FAIL\)\|^cases: [0-9]\|^eco_moves: \(changed\|PASS\|FAIL\)\|^equivalence\|^scan_sim\|^XCHECK\|^slvt\|^check\|^util\|^idle\|^flat\|^view_accuracy\|^slice_power"
 source scripts/steps.sh

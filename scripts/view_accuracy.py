@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import math
 import statistics
 import sys
 
@@ -13,7 +14,13 @@ def read(path):
     slacks = {}
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
-            slacks[row["endpoint"]] = float(row["slack_ps"])
+            try:
+                slack = float(row["slack_ps"])
+            except (TypeError, ValueError):
+                slack = math.nan
+            if not math.isfinite(slack):
+                sys.exit(f"view_accuracy: FAIL, {path}: no slack for {row['endpoint']} ({row['slack_ps']})")
+            slacks[row["endpoint"]] = slack
     if not slacks:
         sys.exit(f"view_accuracy: no endpoints in {path}")
     return slacks
