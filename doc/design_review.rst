@@ -252,7 +252,7 @@ the gated slice's clock tree came 11 ps later and the top missed setup by
 20.7 ps at sign-off (R15), so findings 16 to 20 apply only if the gates
 return. Finding 21 was answered by rebuilding the top from its grid stage
 and taking sign-off's drop, timing and DRC on that layout (R15). Findings 22
-and 25 remain open and are listed in the README.
+and 25 were closed in release 1.0.1 (commits ``932e1f0`` and ``6a602da``).
 
 The cases were worked on three sources. The RTL was run in the simulator,
 with the slice from before the gates and the gated slice side by side on the
@@ -418,7 +418,13 @@ The cases worked on this change are given below.
        view's supply pins, and have the floorplan check in CI fail when a
        pin end lies more than 0.6 um from a V5 of its net. State the slice
        grid and the 0.6 um rule, with its reason, in sections 10.3 and 13.
-     - planned
+       Closed by commit ``932e1f0``: the grid stage takes the pins' span
+       from the slice's abstract and writes the same grid, and
+       ``scripts/strap_check.py`` holds all 768 points of the final layout
+       to 0.6 um.
+     - ``make strap-check`` in CI and ``make signoff`` (worst 0.572 um),
+       and its case in ``make check-cases``, which fails on straps placed
+       for a slice 2.16 um taller
    * - 23
      - No finding on spacing or vias. No two supply shapes of different
        nets on M6 are closer than 0.072 um. The slice straps stay inside the
@@ -476,8 +482,11 @@ given below.
        do.
      - minor
      - Quote only the repaired and final figures in runs/, or remove the
-       wires of the changed nets and route them before that report.
-     - runs record of the next slice build
+       wires of the changed nets and route them before that report. Closed
+       by commit ``6a602da``: the final stage of each level prints no
+       timing before the repair has routed the port nets again, and reports
+       the repaired and final figures only. The layouts stay the same bytes.
+     - the final stages' logs (R20)
    * - 26
      - No finding on a port without a port buffer. The port buffers are
        added first, on every output that no buffer drives, and the skip
@@ -562,7 +571,8 @@ findings are numbered on from the third review.
      - The plan described the top's change as about 8 cells. The ECO added
        16 (four carries at the port buffers, four sums, four flops and four
        column inverters) and removed 2 slew buffers that drove only the
-       column heads. Finding 38 later added 11 hold buffers.
+       column heads. Finding 38 later added 11 hold buffers, and the fix of
+       finding 34 keeps the 2 slew buffers.
      - minor
      - Section 15.2 lists the cells of both levels.
      - ``make eco-moves-top``
@@ -582,18 +592,21 @@ findings are numbered on from the third review.
        the base and ECO layouts are the same today.
      - minor
      - Fixed: ``scripts/eco_moves.py`` fails when the SPECIALNETS of the
-       ECO layout differ from the base's, and its self-test shows it
-       failing on one supply wire of another width.
-     - ``make eco-moves-selftest``
+       ECO layout differ from the base's, and its case shows it failing on
+       one supply wire of another width.
+     - ``make check-cases CASES=eco_moves``
    * - 34
      - The top's ``[frozen]`` table names the two removed slew buffers
        (``load_slew22393``, ``load_slew22394``), whose names come from the
        base's repair. A rebuilt base with other names fails the frozen
        check twice, loudly, until the names are edited.
      - note
-     - None yet. The base is deterministic at 8 threads, so the names hold
-       while its sources do.
-     - the frozen check
+     - Closed by commit ``344d2b0``: the ECO re-points the input of each
+       buffer that drives only column repeaters, so that no buffer is left
+       idle, and stops with an error if one would be. It removes no cell, and
+       the exceptions hold only the flush bound flops, whose names come from
+       the late change's RTL.
+     - the frozen check of ``rat_top_eco`` (R20)
    * - 35
      - The slice ECO moved every load of ``flush_slot_q``'s QN but the scan
        input onto the stop slot. A hold buffer there, which a rebuilt base

@@ -877,18 +877,21 @@ Top         27 added: four carries (a buffer and AND2, AND3 and AND4 gates)
             at the port buffers of ``rob_flush_keep`` and
             ``rob_flush_slot``, ahead of their hold buffers, four XOR2 sums
             and the four ``flush_bound_q`` flops beside ``flush_slot_q``,
-            four inverters that drive the restore command's column heads
-            from ``flush_slot_q``, and 11 hold buffers. 2 removed: the slew
-            buffers that drove only those column heads
+            four inverters that drive the restore command's column from
+            ``flush_slot_q``, and 11 hold buffers. None removed
 ==========  ==================================================================
 
 Each ``flush_bound_q`` flop takes every load of its ``flush_slot_q`` flop
 except the column to the slices, hangs on the same clock leaf and scan
 enable, and follows it in scan chain 34, which grows from 1,011 to 1,015
-flops. The carries are taken ahead of the hold buffers because the keep
-input has five of them (125 ps at the slow corner). The column nets keep
-the column's layers (M5 to M7). No cell of the base layout moves, and
-macros, clock tree, grid, pins and outline stay as they are.
+flops. The column's repeaters return to ``flush_slot_q`` through the new
+inverters, each repeater input on its own or, where a buffer drives only
+repeaters, that buffer's input, so that every buffer of the base keeps its
+loads and no cell is removed. The carries are taken ahead of the hold
+buffers because the keep input has five of them (125 ps at the slow corner).
+The column nets keep the column's layers (M5 to M7). No cell of the base
+layout moves, and macros, clock tree, grid, pins and outline stay as they
+are.
 
 The router moves wires of untouched nets, clock nets among them, to make
 room for the touched ones. At the top that took up to 2.1 ps of hold from
