@@ -32,7 +32,9 @@ layout_checks=sdc,constrained,exceptions,macros,grid,routing,slack
 # only at that count. The slice's ECO stage runs its 8 threads on 2 cores
 # for about a minute beside that chain. The xcheck and scan scripts pin 1
 # and 4 threads of their own. Steps are listed in order of priority, each
-# after what it needs.
+# after what it needs. The function checks of both tops stand ahead of the
+# layout checks, because the ECO top's is the longest step (14 min on 5
+# cores) and needs only the patched sources.
 cores_total=15
 steps="
     slice-place     8  -
@@ -46,21 +48,21 @@ steps="
     top-feed        1  top-final
     top-straps      1  top-final
     check-cases     1  top-final
-    top-equiv       4  top-final
-    top-layout      7  top-final
     top-function    5  -
+    top-function-eco   5  eco-sources
     slice-function  2  -
     xcheck          1  -
     slice-check     2  slice-place
     slice-early     2  slice-place
-    slice-equiv     4  slice-final
     slice-scan      4  slice-final
+    top-equiv       4  top-final
+    slice-equiv     4  slice-final
     slice-layout    4  slice-final
     top-check       2  top-place
     top-early       2  top-place
     eco-moves       1  eco-top
     eco-slice-layout 4 eco-slice,eco-sources
-    top-function-eco   5  eco-sources
+    top-layout      7  top-final
     slice-function-eco 2  eco-sources
 "
 
