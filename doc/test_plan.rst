@@ -327,6 +327,12 @@ The following weaknesses are open:
   apart from the flops' clock-to-output delay.
 * Five surviving mutants change no output under any legal input (section
   8). They stay counted as survivors by the sign-off command.
+* The second revision's top leaves mutant 24 alive (``place_low[9]``
+  stuck at 1 in the free list's place convolution of ``u_slice3``, R18
+  and R20). Every release is then also written at span position 9 or
+  beyond, where it can overwrite another release's tag, and no argument
+  shows it harmless. No test aims at it, and the bench is locked for releases 1.0.1
+  and 1.1, so it stays open.
 
 8  Mutants
 ==========
@@ -359,6 +365,9 @@ rat_top        104     Free list of ``u_slice4``: the clock of one ring     no o
                        row runs at every edge
 rat_slice_eco  108     Free list (second revision's RTL): the enable of     no output changes (8.4)
                        one ring row's clock gate stuck at 1
+rat_top_eco    24      Free list of ``u_slice3`` (second revision's RTL):   open, no test aimed at it
+                       ``place_low[9]`` stuck at 1 in the place
+                       convolution
 =============  ======  ===================================================  ===============================
 
 Each new test was run against its mutant before the whole check was

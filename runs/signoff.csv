@@ -57,17 +57,17 @@ rat_top_eco,bench_full_start_ns,188.158
 rat_top_eco,bench_idle_end_ns,1967.08
 rat_top_eco,bench_idle_start_ns,1049.68
 rat_top_eco,bench_ops_per_kcycle,10000
-rat_top_eco,cell_area_um2,5072.19
+rat_top_eco,cell_area_um2,5072.34
 rat_top_eco,core_area_um2,90942.8
 rat_top_eco,die_area_um2,90942.8
 rat_top_eco,eco_cells_changed,27
 rat_top_eco,excepted_endpoints,312
 rat_top_eco,exceptions,14
-rat_top_eco,hold_slack_ns,0.004838
+rat_top_eco,hold_slack_ns,0.004946
 rat_top_eco,max_delays_ns,3.3333
 rat_top_eco,period_ns,0.8333
-rat_top_eco,power_mw,353.936
-rat_top_eco,setup_slack_ns,0.005563
+rat_top_eco,power_mw,353.931
+rat_top_eco,setup_slack_ns,0.005998
 rat_top_eco,synth_cells,17424
 rat_top_eco,timed_endpoints,25734
-rat_top_eco,wire_length_um,1.05349e+06
+rat_top_eco,wire_length_um,1.05333e+06

@@ -25,7 +25,7 @@ for path in args.reports:
     report = json.load(open(path))
     if report.get("not_run"):
         sys.exit(f"record_figures: {path} is not a whole run ({len(report['not_run'])} checks not run)")
-    figures[report["top"]] = report.get("figures", {})
+    figures[report["name"]] = report.get("figures", {})
 
 out = []
 for level, wanted in names.items():
