@@ -46,12 +46,16 @@ is the synthesized standard-cell area.
    R18    slice ECO  release    +8.9         0           +6.4       0           0      n/a
    R18    top ECO    release    +5.6         0           +4.8       0           0      n/a
    R19    top ECO    sign-off   +5.6         0           +4.8       0           0      n/a
+   R20    rat_slice  release    +10.2        0           +6.4       0           0      2,962
+   R20    rat_top    release    +4.2         0           +5.1       0           0      n/a
+   R20    slice ECO  release    +8.9         0           +6.4       0           0      n/a
+   R20    top ECO    release    +6.0         0           +4.9       0           0      n/a
    =====  =========  =========  ===========  ==========  =========  ==========  =====  ===========
 
-The records are ``r01_first_synthesis.rst`` to ``r19_eco_hold.rst``. The rows
-of R17 to R19 named ECO are the ECO revision (``rat_slice_eco`` and
-``rat_top_eco``). R18 is release 1.0 from a clean checkout, and its rows are
-the release runs. R14's rows
+The records are ``r01_first_synthesis.rst`` to ``r20_release_1_0_1.rst``.
+The rows of R17 to R20 named ECO are the ECO revision (``rat_slice_eco`` and
+``rat_top_eco``). R18 and R20 are releases 1.0 and 1.0.1 from a clean
+checkout, and their rows are the release runs. R14's rows
 are slack runs of sign-off alone, and R15's row is the gated slice's top,
 which was reverted. R09's
 clock-tree row is its first tree, with the SRAM clocks on a shared tap.
