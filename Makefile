@@ -453,6 +453,14 @@ scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 slvt-share: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST)
 	python3 scripts/slvt_share.py --slice $(SCAN_SLICE_NETLIST) --top $(SCAN_TOP_NETLIST)
 
+# The SRAM clocks' lead on the register leaves of the routed slice, one
+# corner a session: bounded at the slow corner, stated at the fast one
+.PHONY: clock-lead-slice
+clock-lead-slice: $(CHECK_SLICE_DIR)/final.odb
+	$(call logged,SLICE_BUILD_DIR=$(CHECK_SLICE_DIR) LEAD_CORNER=slow $(PNR) flow/slice/clock_lead.tcl,$(CHECK_SLICE_DIR)/clock_lead.slow.log)
+	$(call logged,SLICE_BUILD_DIR=$(CHECK_SLICE_DIR) LEAD_CORNER=fast $(PNR) flow/slice/clock_lead.tcl,$(CHECK_SLICE_DIR)/clock_lead.fast.log)
+	@grep -h "^clock_lead" $(CHECK_SLICE_DIR)/clock_lead.slow.log $(CHECK_SLICE_DIR)/clock_lead.fast.log
+
 # The slices' M6 straps at the top against the points where the drop
 # analysis takes each slice's current in
 .PHONY: strap-check

@@ -4,6 +4,7 @@
 
 module rat_ckpt_ram (
     clk,
+    scan_en,
     enable,
     write,
     address,
@@ -12,14 +13,26 @@ module rat_ckpt_ram (
 );
 
     input  wire        clk;
+    input  wire        scan_en;
     input  wire        enable;
     input  wire        write;
     input  wire [4:0]  address;
     input  wire [45:0] write_data;
     output wire [45:0] read_data;
 
+    // The SRAM's clock pin draws power at every edge, so its clock runs only
+    // in cycles that access it. The gate is open in scan shift.
+    wire sram_clk;
+
+    rat_clock_gate u_sram_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .scan_en   (scan_en),
+        .gated_clk (sram_clk)
+    );
+
     fakeram_32x46 u_sram (
-        .clk     (clk),
+        .clk     (sram_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),

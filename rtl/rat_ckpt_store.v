@@ -4,6 +4,7 @@
 
 module rat_ckpt_store (
     clk,
+    scan_en,
     cap_valid,
     cap_row,
     cap_data,
@@ -24,6 +25,7 @@ module rat_ckpt_store (
     localparam BANK_BITS = 3 * RAM_BITS;
 
     input  wire                   clk;
+    input  wire                   scan_en;
     input  wire [1:0]             cap_valid;
     input  wire [2*ROW_W-1:0]     cap_row;
     input  wire [2*CKPT_BITS-1:0] cap_data;
@@ -57,6 +59,7 @@ module rat_ckpt_store (
 
     rat_ckpt_ram u_bank0_ram0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank0_enable),
         .write      (cap_valid[0]),
         .address    (bank0_address),
@@ -66,6 +69,7 @@ module rat_ckpt_store (
 
     rat_ckpt_ram u_bank0_ram1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank0_enable),
         .write      (cap_valid[0]),
         .address    (bank0_address),
@@ -75,6 +79,7 @@ module rat_ckpt_store (
 
     rat_ckpt_ram u_bank0_ram2 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank0_enable),
         .write      (cap_valid[0]),
         .address    (bank0_address),
@@ -88,6 +93,7 @@ module rat_ckpt_store (
 
     rat_ckpt_ram u_bank1_ram0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank1_enable),
         .write      (cap_valid[1]),
         .address    (bank1_address),
@@ -97,6 +103,7 @@ module rat_ckpt_store (
 
     rat_ckpt_ram u_bank1_ram1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank1_enable),
         .write      (cap_valid[1]),
         .address    (bank1_address),
@@ -106,6 +113,7 @@ module rat_ckpt_store (
 
     rat_ckpt_ram u_bank1_ram2 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank1_enable),
         .write      (cap_valid[1]),
         .address    (bank1_address),

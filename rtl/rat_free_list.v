@@ -99,7 +99,7 @@ module rat_free_list (
     // ------------------------------------------------------------------------
 
     reg  [SLOTS-1:0]       rel_valid_q;
-    reg  [SLOTS*TAG_W-1:0] rel_tag_q;
+    wire [SLOTS*TAG_W-1:0] rel_tag_q;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -109,11 +109,29 @@ module rat_free_list (
         end
     end
 
-    // Taken at every edge and read only under rel_valid_q, for the same
-    // reason as the group fields of the slice
-    always @(posedge clk) begin
-        rel_tag_q <= rel_tag;
-    end
+    // A tag is read only under its rel_valid_q, so each pair of tags loads
+    // only with a release of either, through a gate of its own as the
+    // slice's group fields are
+    genvar pair;
+    generate
+        for (pair = 0; pair < SLOTS / 2; pair = pair + 1) begin : release_pair
+            wire                 pair_clk;
+            reg  [2*TAG_W-1:0]   tag_q;
+
+            rat_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (rel_valid[2*pair] | rel_valid[2*pair+1]),
+                .scan_en   (scan_en),
+                .gated_clk (pair_clk)
+            );
+
+            always @(posedge pair_clk) begin
+                tag_q <= rel_tag[pair*2*TAG_W +: 2*TAG_W];
+            end
+
+            assign rel_tag_q[pair*2*TAG_W +: 2*TAG_W] = tag_q;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Release places

@@ -4,6 +4,7 @@
 
 module rat_hist_log (
     clk,
+    scan_en,
     row_write,
     row_number,
     row_data,
@@ -22,6 +23,7 @@ module rat_hist_log (
     localparam RAM_BITS  = 256;
 
     input  wire                clk;
+    input  wire                scan_en;
     input  wire                row_write;
     input  wire [GROUP_W-1:0]  row_number;
     input  wire [ROW_BITS-1:0] row_data;
@@ -41,6 +43,7 @@ module rat_hist_log (
 
     rat_hist_ram u_hist_ram (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (enable),
         .write      (row_write),
         .address    (address),

@@ -114,9 +114,9 @@ module rat_slice (
     reg                       grp_valid_q;
     reg  [GROUP_W-1:0]        grp_number_q;
     reg  [SLOTS-1:0]          grp_op_valid_q;
-    reg  [SOURCES*LREG_W-1:0] grp_src_num_q;
-    reg  [SOURCES-1:0]        grp_src_valid_q;
-    reg  [SLOTS*LREG_W-1:0]   grp_dst_num_q;
+    wire [SOURCES*LREG_W-1:0] grp_src_num_q;
+    wire [SOURCES-1:0]        grp_src_valid_q;
+    wire [SLOTS*LREG_W-1:0]   grp_dst_num_q;
     reg  [SLOTS-1:0]          grp_dst_valid_q;
     reg  [1:0]                grp_ckpt_valid_q;
     reg  [7:0]                grp_ckpt_slot_q;
@@ -130,21 +130,86 @@ module rat_slice (
         end
     end
 
-    // The fields are taken at every edge and read only under grp_valid_q.
-    // A gate on grp_valid would need the port within some 50 ps of its
-    // budget, because the gate's clock pin leads the registers by over
-    // 100 ps.
-    always @(posedge clk) begin
+    // The fields are read only under grp_valid_q, so they load only with a
+    // group. Each gate clocks a few dozen flops with no buffer behind it,
+    // so that the tree taps it late and its enable, straight from the
+    // port, meets the gate's setup.
+    localparam SOURCE_PARTS = SOURCES / 3;
+    localparam DEST_PARTS   = (SLOTS + 2) / 3;
+
+    wire control_clk;
+    wire ckpt_clk;
+
+    rat_clock_gate u_control_gate (
+        .clk       (clk),
+        .enable    (grp_valid),
+        .scan_en   (scan_en),
+        .gated_clk (control_clk)
+    );
+
+    rat_clock_gate u_ckpt_gate (
+        .clk       (clk),
+        .enable    (grp_valid),
+        .scan_en   (scan_en),
+        .gated_clk (ckpt_clk)
+    );
+
+    always @(posedge control_clk) begin
         grp_number_q     <= grp_number;
         grp_op_valid_q   <= grp_op_valid;
-        grp_src_num_q    <= grp_src_num;
-        grp_src_valid_q  <= grp_src_valid;
-        grp_dst_num_q    <= grp_dst_num;
-        grp_dst_valid_q  <= grp_dst_valid;
         grp_ckpt_valid_q <= grp_ckpt_valid;
         grp_ckpt_slot_q  <= grp_ckpt_slot;
-        grp_ckpt_id_q    <= grp_ckpt_id;
     end
+
+    always @(posedge ckpt_clk) begin
+        grp_ckpt_id_q   <= grp_ckpt_id;
+        grp_dst_valid_q <= grp_dst_valid;
+    end
+
+    genvar part;
+    generate
+        for (part = 0; part < SOURCE_PARTS; part = part + 1) begin : source_part
+            wire                  part_clk;
+            reg  [3*LREG_W-1:0]   num_q;
+            reg  [2:0]            valid_q;
+
+            rat_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (grp_valid),
+                .scan_en   (scan_en),
+                .gated_clk (part_clk)
+            );
+
+            always @(posedge part_clk) begin
+                num_q   <= grp_src_num[part*3*LREG_W +: 3*LREG_W];
+                valid_q <= grp_src_valid[part*3 +: 3];
+            end
+
+            assign grp_src_num_q[part*3*LREG_W +: 3*LREG_W] = num_q;
+            assign grp_src_valid_q[part*3 +: 3]             = valid_q;
+        end
+
+        for (part = 0; part < DEST_PARTS; part = part + 1) begin : dest_part
+            localparam FIRST = 3 * part;
+            localparam COUNT = (SLOTS - FIRST < 3) ? SLOTS - FIRST : 3;
+
+            wire                    part_clk;
+            reg  [COUNT*LREG_W-1:0] num_q;
+
+            rat_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (grp_valid),
+                .scan_en   (scan_en),
+                .gated_clk (part_clk)
+            );
+
+            always @(posedge part_clk) begin
+                num_q <= grp_dst_num[FIRST*LREG_W +: COUNT*LREG_W];
+            end
+
+            assign grp_dst_num_q[FIRST*LREG_W +: COUNT*LREG_W] = num_q;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Rename
@@ -273,6 +338,7 @@ module rat_slice (
 
     rat_ckpt_store u_ckpt_store (
         .clk       (clk),
+        .scan_en   (scan_en),
         .cap_valid (cap_valid),
         .cap_row   (cap_row),
         .cap_data  (cap_data),
@@ -291,6 +357,7 @@ module rat_slice (
 
     rat_hist_log u_hist_log (
         .clk        (clk),
+        .scan_en    (scan_en),
         .row_write  (row_write),
         .row_number (row_number),
         .row_data   (row_data),

@@ -19,6 +19,7 @@ foreach lib [concat $fast_libs $sram_libs] {
 }
 read_db $build_dir/place.odb
 read_sdc $sdc_func
+budget_result_ports
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_rc_layer
 
@@ -44,17 +45,28 @@ foreach pin $sram_pins {
     $pin disconnect
 }
 
+# A clock gate in front of an SRAM drives the SRAM's 25 fF clock pin
+# alone, outside the tree, so it is sized up and moved next to that pin.
+foreach pin $sram_pins {
+    set gate [$pin getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    set sram [[get_pins [sram_pin_behind $pin]] instance]
+    lassign [[[sta::sta_to_db_inst $sram] findITerm clk] getAvgXY] found x y
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+}
+detailed_placement
+
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -max_skew $clock_max_skew \
     -no_gate_clones
 
-set sram_taps [hang_sram_clocks $sram_pins $clock_port $sram_clock_buffer \
-    $sram_clock_lead $sram_clock_tries]
-foreach tap $sram_taps {
-    lassign $tap sram net arrival
-    puts [format "cts: %s clock on %s, arrival %.1f ps" $sram $net $arrival]
+set branch [build_sram_branch $sram_pins $clock_port $sram_chain_buffer $sram_hub_buffer \
+    $sram_clock_lead $sram_chain_stages]
+foreach {sram arrival} [lrange $branch 1 end] {
+    puts [format "cts: %s clock at %.1f ps" $sram $arrival]
 }
 
 set_propagated_clock [all_clocks]
@@ -68,6 +80,7 @@ report_clock_latency_spread cts $sram_pins
 # The port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $sdc_func
+budget_result_ports
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 set_false_path -from [get_ports $scan_enable]

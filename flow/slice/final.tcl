@@ -25,6 +25,7 @@ read_db $build_dir/route.odb
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
+budget_result_ports
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 set_false_path -from [get_ports $scan_enable]
@@ -52,6 +53,26 @@ detailed_placement
 # The repair starts from this extraction, whose figures are not reported.
 # The port buffers and splits leave nets open, or on old wires, until the
 # repair routes them again.
+# The result registers' clock-to-output is the slice's share of the top's
+# result path, which the slice's own output budget does not bind, so every
+# one takes the LVT flavour, ahead of the repair so that hold is repaired
+# with it, and again after for any that the repair gave back. The flavours
+# share a layout, so the routing stays as it is.
+proc swap_result_flops {when} {
+    global result_flops scan_flop
+    set flop [[ord::get_db] findMaster ${scan_flop}_ASAP7_75t_L]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $result_flops [$inst getName]] &&
+            [string match ${scan_flop}_* [[$inst getMaster] getName]] && [$inst getMaster] ne $flop} {
+            $inst swapMaster $flop
+            incr count
+        }
+    }
+    puts "final: $count result registers swapped to LVT $when the repair"
+}
+swap_result_flops before
+
 extract_parasitics -for_timing -ext_model_file $rules
 puts "routed: timing not reported until the port nets are routed again"
 
@@ -61,6 +82,8 @@ repair_routed_timing \
     -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $rules]
 report_stage_timing repaired
+
+swap_result_flops after
 
 # ----------------------------------------------------------------------------
 # Fill

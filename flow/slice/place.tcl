@@ -16,6 +16,7 @@ foreach lib [concat $slow_libs $sram_libs] {
 }
 read_db $build_dir/pdn.odb
 read_sdc $sdc_func
+budget_result_ports
 source $platform_dir/setRC.tcl
 
 # The scan enable stays free in the flow, so that repair builds its buffer

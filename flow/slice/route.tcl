@@ -24,6 +24,7 @@ read_db $build_dir/cts.odb
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
+budget_result_ports
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 set_false_path -from [get_ports $scan_enable]

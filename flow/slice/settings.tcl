@@ -143,6 +143,7 @@ set setup_margin    0
 # Scan: flops by master, the enable port and the chains
 set plain_flop      DFFHQNx1
 set scan_flop       SDFHx1
+set result_flops    {u_rename.res_*}
 set scan_enable     scan_en
 set scan_chains     4
 set chain_limit     1500
@@ -171,7 +172,10 @@ set spare_strip     4.32
 # The SRAM clock pins come off the register tree and are tapped this much
 # ahead of the register leaves, which meets their 50 ps hold without buffers.
 set sram_clock_lead   30
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_gate_cell    ICGx4_ASAP7_75t_SL
+set sram_chain_buffer BUFx4_ASAP7_75t_L
+set sram_chain_stages 16
+set sram_hub_buffer   BUFx12_ASAP7_75t_L
 set sram_clock_tries  8
 
 set clock_port        clk
@@ -227,3 +231,19 @@ set port_buffer_out   BUFx6f_ASAP7_75t_R
 # own, so that the port buffer drives the spine's wire alone
 set port_split_cell   BUFx2_ASAP7_75t_R
 set port_buffer_skip  {clk hclk scan_en slice_id*}
+
+# ----------------------------------------------------------------------------
+# Result ports
+# ----------------------------------------------------------------------------
+
+# The top's result path from the slices to the merge has only a few
+# picoseconds to spare, so the layout holds the result ports to a budget
+# 75 ps tighter than the sign-off constraints give them. That keeps their
+# clock-to-output, which the slice's view passes to the top, where the
+# release before the SRAM clock gates had it.
+set result_flow_delay 650
+
+proc budget_result_ports {} {
+    global result_flow_delay
+    set_output_delay {*}[at_mean_arrival clk] -max $result_flow_delay [get_ports {res_* free_count*}]
+}
