@@ -39,36 +39,6 @@ proc sram_pin_behind {pin} {
     error "sram_pin_behind: [$inst getName] drives no SRAM clock pin"
 }
 
-# Output nets of the tree's buffers that the clock port feeds through
-# buffers alone, as {driver net}. Nets behind a clock gate are left out.
-proc ungated_tree_nets {clock_port} {
-    set block [ord::get_db_block]
-    set port_net [[$block findBTerm $clock_port] getNet]
-    set found {}
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} continue
-        set net [input_net $inst]
-        while {$net ne "NULL" && $net ne $port_net} {
-            set driver [net_driver $net]
-            if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
-            set net [input_net $driver]
-        }
-        if {$net eq $port_net} {
-            lappend found [list $inst [output_net $inst]]
-        }
-    }
-    return $found
-}
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -87,104 +57,13 @@ proc net_driver {net} {
     return ""
 }
 
-proc output_pin_name {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    error "no output pin on [$inst getName]"
-}
-
-# Gives each SRAM clock pin a buffer of its own, fed from the ungated tree
-# net that brings the pin closest to the given lead ahead of the registers'
-# mean arrival. An SRAM clock pin loads 25 fF, so several of them on one
-# tree net would slow every register below it. The nearest nets that
-# arrive early enough are tried in turn, each timed with its wire, because
-# the wire to a far net costs more than the buffer. Returns
-# {instance net arrival} for each pin.
-proc hang_sram_clocks {pins nets buffer lead tries} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $buffer]
-    if {![llength $nets]} {
-        error "cts: no tree net to hang the SRAM clocks on"
-    }
-    estimate_parasitics -placement
-    set target [expr {[register_mean_arrival] - $lead}]
-
-    set arrivals {}
-    foreach item $nets {
-        lassign $item driver net
-        lappend arrivals [list $driver $net [clock_arrival [output_pin_name $driver]]]
-    }
-
-    set taps {}
-    set index 0
-    foreach pin $pins {
-        set inst [$pin getInst]
-        set sram_pin [sram_pin_behind $pin]
-        lassign [$pin getAvgXY] found x y
-        if {!$found} {
-            lassign [$inst getLocation] x y
-        }
-
-        set name sram_clkbuf_$index
-        set cell [odb::dbInst_create $block $master $name]
-        set leaf [odb::dbNet_create $block ${name}_net]
-        $leaf setSigType CLOCK
-        [$cell findITerm Y] connect $leaf
-        $pin connect $leaf
-        $cell setLocation [expr {int($x)}] [expr {int($y)}]
-        $cell setPlacementStatus PLACED
-
-        # The first round takes nets that arrive before the target. A clock
-        # gate in front of the SRAM adds its own delay, so a second round
-        # takes nets earlier by what the first round's best net lost on
-        # the way to the SRAM pin.
-        set best ""
-        set allowance 0.0
-        for {set round 0} {$round < 2} {incr round} {
-            set candidates {}
-            foreach item $arrivals {
-                lassign $item driver net arrival
-                if {$arrival > $target - $allowance} continue
-                lassign [$driver getLocation] dx dy
-                lappend candidates [list [expr {abs($dx - $x) + abs($dy - $y)}] $net $arrival]
-            }
-            set candidates [lrange [lsort -integer -index 0 $candidates] 0 [expr {$tries - 1}]]
-            if {![llength $candidates]} {
-                error "cts: no tree net arrives before [format %.1f [expr {$target - $allowance}]] ps for $sram_pin"
-            }
-            foreach candidate $candidates {
-                lassign $candidate distance net net_arrival
-                [$cell findITerm A] connect $net
-                estimate_parasitics -placement
-                set arrival [clock_arrival $sram_pin]
-                if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-                    set best [list $net $arrival $net_arrival]
-                }
-                [$cell findITerm A] disconnect
-            }
-            puts [format "cts: %s round %d, tap net %s at %.1f ps, pin at %.1f ps, target %.1f ps" \
-                $sram_pin $round [[lindex $best 0] getName] [lindex $best 2] [lindex $best 1] $target]
-            if {[lindex $best 1] <= $target + $lead / 2.0} break
-            set allowance [expr {[lindex $best 1] - [lindex $best 2]}]
-        }
-        lassign $best net arrival
-        [$cell findITerm A] connect $net
-        lappend taps [list [$inst getName] [$net getName] $arrival]
-        incr index
-    }
-    estimate_parasitics -placement
-    return $taps
-}
-
-# The SRAM clocks leave the tree's root buffer on a branch of their own,
-# so that they load no net of the register tree and the port net not at
-# all: a chain of buffers beside the root, and one wire to a hub buffer
-# amid the SRAMs that drives their clock gates. The hub takes the chain stage that brings the SRAMs'
-# mean arrival closest to the given lead ahead of the registers' mean, and
-# the stages after it are taken out. Returns {stages sram_pin arrival ...}.
+# The SRAM clocks leave the root buffer on a branch of their own: a chain
+# of buffers beside the root, and one wire to a hub buffer amid the SRAMs
+# that drives their clock gates. The branch adds one small input to the
+# root buffer's net and loads no other net of the register tree or the
+# port. The hub takes the chain stage that brings the SRAMs' mean arrival
+# closest to the given lead ahead of the registers' mean, and the stages
+# after it are taken out. Returns {stages sram_pin arrival ...}.
 proc build_sram_branch {pins clock_port chain_buffer hub_buffer lead stages} {
     set block [ord::get_db_block]
     set db [ord::get_db]

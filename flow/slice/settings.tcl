@@ -169,8 +169,10 @@ set spare_strip     4.32
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins come off the register tree and are tapped this much
-# ahead of the register leaves, which meets their 50 ps hold without buffers.
+# The SRAM clocks run on a branch of their own from the root, timed to
+# arrive this much ahead of the register leaves, which meets the SRAM
+# inputs' 50 ps hold without buffers. Each gate drives its SRAM's 25 fF
+# clock pin alone, so it is the SLVT x4 gate, placed at the pin.
 set sram_clock_lead   30
 set sram_gate_cell    ICGx4_ASAP7_75t_SL
 set sram_chain_buffer BUFx4_ASAP7_75t_L
@@ -238,9 +240,8 @@ set port_buffer_skip  {clk hclk scan_en slice_id*}
 
 # The top's result path from the slices to the merge has only a few
 # picoseconds to spare, so the layout holds the result ports to a budget
-# 75 ps tighter than the sign-off constraints give them. That keeps their
-# clock-to-output, which the slice's view passes to the top, where the
-# release before the SRAM clock gates had it.
+# 75 ps tighter than the sign-off constraints give them, which keeps their
+# clock-to-output in the slice's view at or below that of release 1.0.1.
 set result_flow_delay 650
 
 proc budget_result_ports {} {
