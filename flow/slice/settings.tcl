@@ -178,7 +178,6 @@ set sram_gate_cell    ICGx4_ASAP7_75t_SL
 set sram_chain_buffer BUFx4_ASAP7_75t_L
 set sram_chain_stages 16
 set sram_hub_buffer   BUFx12_ASAP7_75t_L
-set sram_clock_tries  8
 
 set clock_port        clk
 set clock_rc_layer    M5
