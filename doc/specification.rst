@@ -136,8 +136,12 @@ Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes.
 asserted asynchronously and released through a two-stage reset synchronizer
 (``rat_reset_sync``) in the top. One more register stage gives the
 synchronous reset of the top's core logic and of the slices, and each slice
-registers it again. Every clock-gate enable includes the reset of its
-domain, so that gated registers see the clock while reset is asserted.
+registers it again. Every clock-gate enable of registers with a reset
+value includes the reset of its domain, so that those registers see the
+clock while reset is asserted. The gates of the SRAMs and of the slice's
+input fields leave it out, because what they clock holds no reset state:
+their enables come from flops that reset to 0 or from the top's valid
+registers, so those clocks stop during reset.
 
 The core domain is in reset while ``rst_n`` is low and up to the third clk
 edge after it rises. ``dec_ready`` and ``rob_flush_ready`` are high from the
@@ -226,6 +230,8 @@ map and head loop (S1)             3      100   60     460    40     25   50   9
 slice results to ``dsp_`` (M)      4      100   220    150    40     25   85   213
 ``dsp_`` registers to pins         out    100   20     30     375    25   20   263
 capture to SRAM inputs (S2)        4      100   50     40     85     25   40   493
+SRAM access to its clock gate      3      100   50     330    85     25   40   203
+port valids to input field gates   2      575   10     50     115    25   15   43
 slice free count to ``dec_ready``  any    100   210    150    40     25   85   223
 ``rob_`` pins to flush registers   0      420   20     60     40     25   40   228
 restore command to slices          3      100   230    40     40     25   80   318
@@ -239,7 +245,15 @@ select from the free-list ring, the last-writer select into each map entry
 and the load and undo muxes. The SRAM input setup of 85 ps is the derated
 50 ps setup plus the 30 ps by which the SRAM clock pins lead the register
 leaves (section 11). The SRAM read paths start from that earlier clock and
-gain the same 30 ps. The measured slack of each path is recorded in runs/.
+gain the same 30 ps. The SRAM clock gate's enable is the SRAM's access
+enable, launched at the register leaves and captured at the gate's clock
+pin, which leads the SRAM clock pin by the gate's own delay. Its setup
+column holds the gate's setup of about 45 ps and that lead. The input
+field gates take the group and release valids straight from the ports
+(section 12), and their setup column holds the SLVT gate's setup of about
+55 ps and the 60 ps by which the gate's clock pin leads the registers,
+because the tree puts a buffer behind each gate. That path has the least
+margin of any gate. The measured slack of each path is recorded in runs/.
 
 4.3  Port budgets
 -----------------
@@ -419,17 +433,20 @@ The kit ships no behavioural model of ``fakeram7_64x256``, and its model of
 ``fakeram_32x46`` ORs each write into the old word, which starts unknown. The
 project writes a model of each macro in which a write replaces the word.
 
-An SRAM is enabled only in a cycle that reads or writes it. A checkpoint bank
-is written only for a group that takes a checkpoint in it and read only for a
-restore that loads from it. The history SRAM is written once per group and
-read only during walks.
+An SRAM is enabled only in a cycle that reads or writes it, and its clock
+runs only in those cycles: each macro is clocked through ``rat_clock_gate``,
+enabled by its own access enable, and is open in scan shift. A checkpoint
+bank is written only for a group that takes a checkpoint in it and read
+only for a restore that loads from it. The history SRAM is written once per
+group and read only during walks. The macros hold their read data between
+accesses, so the gated clock changes no read.
 
 Each slice has about 580 SRAM inputs (53 on each checkpoint macro and 264 on
 the history macro). At the fast corner each is about 20 ps short of the
 50 ps hold, which would take about 1,100 hold buffers a slice. Instead the
-clock pins of the SRAMs are tapped about 30 ps ahead of the register leaves.
-That meets hold with about 10 ps to spare and costs the SRAM input paths
-30 ps of their setup margin (section 4.2).
+clock pins of the SRAMs are timed about 30 ps ahead of the register leaves
+(section 11). That meets hold with about 10 ps to spare and costs the SRAM
+input paths 30 ps of their setup margin (section 4.2).
 
 9  Sizing
 =========
@@ -640,9 +657,23 @@ slices' pins and the top's registers, but the flat figure is the limit.
 No clock tree has been built yet. The measured insertion and skew will be
 recorded in the runs record.
 
-The clock pins of the SRAMs are tapped about 30 ps (25 ps to 40 ps) ahead of
-the register leaves of their slice, to meet SRAM hold without buffers
-(section 8). These pins are left out of the skew figure.
+The SRAM clocks leave the slice's root buffer on a branch of their own, so
+that they load no net of the register tree: a chain of buffers beside the
+root, from which a hub buffer among the gates of each SRAM kind takes the
+stage that brings its SRAMs closest to a lead of 30 ps on the register
+leaves. Each SRAM's clock gate is an ``ICGx4`` in SLVT placed at the
+macro's clock pin, which it drives alone. At the slow corner the lead must
+lie between 25 ps and 50 ps: more costs the SRAM input paths their setup
+(section 4.2), and less costs their hold at the fast corner, where the lead
+is about half as large and is stated in the runs record. A project script
+measures both corners on the routed slice. The SRAM clock pins are left out
+of the skew figure.
+
+The result registers of the slice (``u_rename.res_*``) take the LVT flop
+after the final repair, and the slice's layout holds its result ports to an
+output budget 75 ps tighter than the port budget of section 4.4. Their
+clock-to-output in the slice's view is the slice's share of the top's
+result path, where the top has only a few picoseconds to spare.
 
 The fabric clock drives only ``rat_csr`` and the fabric side of the
 crossings, at the east end of the south strip, so its tree is small. The
@@ -658,7 +689,16 @@ they wait for memory. The registers are gated by what loads them: D0 and D1
 by accepted groups, the slice input registers by their valid bits, the map by
 rename, load and undo, each free-list entry by its push, the capture and
 result registers by the group in S1, and the counters by their events. The
-SRAMs are enabled only when used (section 8).
+SRAMs' clocks run only in cycles that access them (section 8).
+
+The slice's input fields are gated straight from the port valids:
+``grp_valid`` for the group fields, in gates of at most 24 flops (the
+group number, operation valids and checkpoint fields in two gates, the
+source numbers and valids three sources a gate, the destination numbers
+three slots a gate), and ``rel_valid[i]`` for the tag of release i. Small
+gates keep the tree behind each gate short, so that its clock pin leads
+the registers by little more than its own delay. The gates use the SLVT
+``ICGx1``.
 
 SLVT cells may be at most 32% of the cells, which is the core's leakage
 budget. They are kept for the S1 loop and the paths across the die.
@@ -750,7 +790,9 @@ A chain holds at most 1,500 flops, stays in one clock domain and never ends
 on the first stage of a synchronizer. Every chain inverts, because the scan
 flop has only an inverting output. Clock gates are ``ICGx1_ASAP7_75t_R``
 behind ``rat_clock_gate``, with SE on ``scan_en``, so every gate is open in
-shift. Reset synchronizers are behind ``rat_reset_sync`` and the other
+shift. The layout gives the SRAMs' gates the ``ICGx4`` and the input
+fields' gates the ``ICGx1`` in SLVT (section 11), and the project's
+simulation models cover both. Reset synchronizers are behind ``rat_reset_sync`` and the other
 synchronizers behind ``rat_sync``.
 
 A project script simulates a shift through every chain on each level's final
@@ -1019,7 +1061,9 @@ Restore time                at most 6 + n cycles                              te
 Throughput                  ``bench_ops_per_kcycle`` at least 10,000          +test=workload
 Clock insertion             650 ps flat, 300 ps in the slice                  project script, flat timing
 Clock skew                  120 ps flat                                       project script, flat timing
-SRAM clock tap              25 ps to 40 ps ahead of the register leaves       project script, slice
+SRAM clock lead             25 ps to 50 ps ahead of the register mean at      project script, slice
+                            the slow corner, stated at the fast corner
+Result clock-to-output      no later than release 1.0.1's, worst and mean     slice view, run record
 SLVT share                  at most 32% of cells                              project script
 Idle power                  at most 15% of full load                          project script, workload
 Static IR drop              1% in the slice, 2% at the top                    sign-off ir, each level

@@ -83,12 +83,15 @@ xcheck-eco: $(ECO_XCHECK_LIST)
 # SLVT share, floorplan figures and power
 # ----------------------------------------------------------------------------
 
-.PHONY: slvt-share-eco strap-check-eco utilization-slice-eco utilization-top-eco power-idle-eco
+.PHONY: slvt-share-eco strap-check-eco clock-lead-slice-eco utilization-slice-eco utilization-top-eco power-idle-eco
 slvt-share-eco: $(ECO_SLICE_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
 	$(MAKE) slvt-share $(ECO_CHECK_INPUTS)
 
 strap-check-eco: $(ECO_TOP_DIR)/final.odb
 	$(MAKE) strap-check $(ECO_CHECK_INPUTS)
+
+clock-lead-slice-eco: $(ECO_SLICE_DIR)/final.odb
+	$(MAKE) clock-lead-slice $(ECO_CHECK_INPUTS)
 
 # The ECO revision has no placed layout, so both levels are measured on the
 # final one. There the slice's density east of the history SRAM, a

@@ -109,27 +109,27 @@ module rat_free_list (
         end
     end
 
-    // A tag is read only under its rel_valid_q, so each pair of tags loads
-    // only with a release of either, through a gate of its own as the
-    // slice's group fields are
-    genvar pair;
+    // A tag is read only under its rel_valid_q, so each loads only with its
+    // release, through a gate of its own whose enable is the port valid
+    // itself, as the slice's group fields are gated
+    genvar slot;
     generate
-        for (pair = 0; pair < SLOTS / 2; pair = pair + 1) begin : release_pair
-            wire                 pair_clk;
-            reg  [2*TAG_W-1:0]   tag_q;
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : release_slot
+            wire             slot_clk;
+            reg  [TAG_W-1:0] tag_q;
 
             rat_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (rel_valid[2*pair] | rel_valid[2*pair+1]),
+                .enable    (rel_valid[slot]),
                 .scan_en   (scan_en),
-                .gated_clk (pair_clk)
+                .gated_clk (slot_clk)
             );
 
-            always @(posedge pair_clk) begin
-                tag_q <= rel_tag[pair*2*TAG_W +: 2*TAG_W];
+            always @(posedge slot_clk) begin
+                tag_q <= rel_tag[slot*TAG_W +: TAG_W];
             end
 
-            assign rel_tag_q[pair*2*TAG_W +: 2*TAG_W] = tag_q;
+            assign rel_tag_q[slot*TAG_W +: TAG_W] = tag_q;
         end
     endgenerate
 

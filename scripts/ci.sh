@@ -58,6 +58,7 @@ steps="
     top-equiv       4  top-final
     slice-equiv     4  slice-final
     slice-layout    4  slice-final
+    slice-lead      1  slice-final
     top-check       2  top-place
     top-early       2  top-place
     eco-moves       1  eco-top
@@ -113,6 +114,8 @@ run_step() {
             make -o "$slice/final.odb" equiv-slice EQUIV_THREADS="$cores" ;;
         slice-scan)
             make scan-sim-slice ;;
+        slice-lead)
+            make -o "$slice/final.odb" clock-lead-slice THREADS="$cores" ;;
         slice-layout)
             signoff run signoff/rat_slice.toml -j "$cores" --only "$layout_checks" \
                 --out build/signoff/rat_slice.layout ;;

@@ -50,7 +50,8 @@ steps="
     util-slice          1  slvt-share
     util-top            1  util-slice
     idle-power          4  util-top
-    straps              1  idle-power
+    lead                1  idle-power
+    straps              1  lead
     cases               1  straps
     moves-eco           1  cases
     equiv-slice-eco     4  moves-eco
@@ -61,7 +62,8 @@ steps="
     slvt-share-eco      1  xcheck-eco
     util-slice-eco      1  slvt-share-eco
     util-top-eco        1  util-slice-eco
-    straps-eco          1  util-top-eco
+    lead-eco            1  util-top-eco
+    straps-eco          1  lead-eco
     idle-power-eco      4  straps-eco
 "
 
@@ -121,6 +123,7 @@ run_step() {
         util-top)       make "${kept[@]}" utilization-top TOP_STAGE=final ;;
         idle-power)     make "${kept[@]}" power-idle ;;
 
+        lead)           make "${kept[@]}" clock-lead-slice THREADS="$cores" ;;
         straps)         make "${kept[@]}" strap-check ;;
         cases)          make check-cases ;;
         moves-eco)      make "${kept[@]}" eco-moves-slice eco-moves-top ;;
@@ -132,6 +135,7 @@ run_step() {
         slvt-share-eco) make "${kept[@]}" slvt-share-eco ;;
         util-slice-eco) make "${kept[@]}" utilization-slice-eco ;;
         util-top-eco)   make "${kept[@]}" utilization-top-eco ;;
+        lead-eco)       make "${kept[@]}" clock-lead-slice-eco THREADS="$cores" ;;
         straps-eco)     make "${kept[@]}" strap-check-eco ;;
         idle-power-eco) make "${kept[@]}" power-idle-eco ;;
 
@@ -146,5 +150,5 @@ run_step() {
 # ----------------------------------------------------------------------------
 
 run_name=signoff
-figure_lines="^SIGNOFF\|^strap_check: \(PASS\|FAIL\)\|^cases: [0-9]\|^eco_moves: \(changed\|PASS\|FAIL\)\|^equivalence\|^scan_sim\|^XCHECK\|^slvt\|^check\|^util\|^idle\|^flat\|^view_accuracy\|^slice_power"
+figure_lines="^SIGNOFF\|^clock_lead: \(slow\|fast\), [0-9]\|^clock_lead: [a-z]* \(PASS\|FAIL\)\|^strap_check: \(PASS\|FAIL\)\|^cases: [0-9]\|^eco_moves: \(changed\|PASS\|FAIL\)\|^equivalence\|^scan_sim\|^XCHECK\|^slvt\|^check\|^util\|^idle\|^flat\|^view_accuracy\|^slice_power"
 source scripts/steps.sh

@@ -57,13 +57,14 @@ proc net_driver {net} {
     return ""
 }
 
-# The SRAM clocks leave the root buffer on a branch of their own: a chain
-# of buffers beside the root, and one wire to a hub buffer amid the SRAMs
-# that drives their clock gates. The branch adds one small input to the
-# root buffer's net and loads no other net of the register tree or the
-# port. The hub takes the chain stage that brings the SRAMs' mean arrival
-# closest to the given lead ahead of the registers' mean, and the stages
-# after it are taken out. Returns {stages sram_pin arrival ...}.
+# The SRAM clocks leave the root buffer on a branch of their own: a chain of
+# buffers beside the root, and a wire to a hub buffer amid the gates of each
+# SRAM kind. The branch adds one small input to the root buffer's net and
+# loads no other net of the register tree or the port. Each hub takes the
+# chain stage that brings its SRAMs' mean arrival closest to the given lead
+# ahead of the registers' mean, and the stages after the last one taken
+# are removed.
+# Returns {stages sram_pin arrival ...}.
 proc build_sram_branch {pins clock_port chain_buffer hub_buffer lead stages} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -89,51 +90,68 @@ proc build_sram_branch {pins clock_port chain_buffer hub_buffer lead stages} {
         set net $out
     }
 
-    set hub_x 0
-    set hub_y 0
+    # One hub for the gates of each SRAM kind, at their centroid, so that no
+    # hub wire runs past a macro to a far gate
+    set groups {}
     set names {}
     foreach pin $pins {
-        lassign [$pin getAvgXY] found x y
-        if {!$found} {
-            lassign [[$pin getInst] getLocation] x y
+        set name [sram_pin_behind $pin]
+        lappend names $name
+        dict lappend groups [get_property [[get_pins $name] instance] ref_name] $pin
+    }
+    set hubs {}
+    dict for {kind members} $groups {
+        set hub_x 0
+        set hub_y 0
+        foreach pin $members {
+            lassign [$pin getAvgXY] found x y
+            if {!$found} {
+                lassign [[$pin getInst] getLocation] x y
+            }
+            set hub_x [expr {$hub_x + $x / double([llength $members])}]
+            set hub_y [expr {$hub_y + $y / double([llength $members])}]
         }
-        set hub_x [expr {$hub_x + $x / double([llength $pins])}]
-        set hub_y [expr {$hub_y + $y / double([llength $pins])}]
-        lappend names [sram_pin_behind $pin]
+        set hub [odb::dbInst_create $block [$db findMaster $hub_buffer] sram_hub_[llength $hubs]]
+        set hub_net [odb::dbNet_create $block sram_hub_[llength $hubs]_net]
+        $hub_net setSigType CLOCK
+        [$hub findITerm Y] connect $hub_net
+        foreach pin $members {
+            $pin connect $hub_net
+        }
+        $hub setLocation [expr {int($hub_x)}] [expr {int($hub_y)}]
+        $hub setPlacementStatus PLACED
+        lappend hubs $hub
     }
-    set hub [odb::dbInst_create $block [$db findMaster $hub_buffer] sram_hub]
-    set hub_net [odb::dbNet_create $block sram_hub_net]
-    $hub_net setSigType CLOCK
-    [$hub findITerm Y] connect $hub_net
-    foreach pin $pins {
-        $pin connect $hub_net
-    }
-    $hub setLocation [expr {int($hub_x)}] [expr {int($hub_y)}]
-    $hub setPlacementStatus PLACED
 
+    # Each hub in turn takes the stage that brings its own SRAMs' mean
+    # closest to the target, with the hubs before it in place
     estimate_parasitics -placement
     set target [expr {[register_mean_arrival] - $lead}]
-    set best ""
-    foreach item $chain {
-        lassign $item cell out
+    foreach hub $hubs members [dict values $groups] {
+        set group_names [lmap pin $members {sram_pin_behind $pin}]
+        set best ""
+        foreach item $chain {
+            lassign $item cell out
+            [$hub findITerm A] connect $out
+            estimate_parasitics -placement
+            set sum 0.0
+            foreach name $group_names {
+                set sum [expr {$sum + [clock_arrival $name]}]
+            }
+            set mean [expr {$sum / [llength $group_names]}]
+            if {$best eq "" || abs($mean - $target) < abs([lindex $best 1] - $target)} {
+                set best [list $out $mean]
+            }
+            [$hub findITerm A] disconnect
+        }
+        lassign $best out mean
         [$hub findITerm A] connect $out
-        estimate_parasitics -placement
-        set sum 0.0
-        foreach name $names {
-            set sum [expr {$sum + [clock_arrival $name]}]
-        }
-        set mean [expr {$sum / [llength $names]}]
-        if {$best eq "" || abs($mean - $target) < abs([lindex $best 1] - $target)} {
-            set best [list $out $mean]
-        }
-        [$hub findITerm A] disconnect
+        puts [format "cts: %s hub on %s, its SRAMs' mean %.1f ps against a target of %.1f ps" \
+            [$hub getName] [$out getName] $mean $target]
     }
-    lassign $best out mean
-    [$hub findITerm A] connect $out
     set kept [trim_sram_chain $chain]
     estimate_parasitics -placement
-    puts [format "cts: SRAM branch of %d chain stages, SRAM mean %.1f ps against a target of %.1f ps" \
-        $kept $mean $target]
+    puts "cts: SRAM branch of $kept chain stages"
 
     set result [list $kept]
     foreach name $names {
@@ -142,7 +160,7 @@ proc build_sram_branch {pins clock_port chain_buffer hub_buffer lead stages} {
     return $result
 }
 
-# Chain stages after the one that feeds the hub are taken out
+# Chain stages after the last one that feeds a hub are taken out
 proc trim_sram_chain {chain} {
     set kept [llength $chain]
     foreach item [lreverse $chain] {

@@ -5,16 +5,16 @@
 # The SRAM clocks run on a branch of their own, so their lead on the
 # registers is measured on the routed slice at each corner in a session of
 # its own. At the slow corner the lead must lie within the bounds below:
-# it costs the setup of register-to-SRAM paths and buys the SRAM inputs
+# it costs the register-to-SRAM paths their setup and buys the SRAM inputs
 # their hold. At the fast corner, where hold is decided, it is stated.
 source [file join [file dirname [info script]] settings.tcl]
 source flow/common/clock.tcl
 set_thread_count $threads
 
 set corner [setting LEAD_CORNER slow]
-set stage  [setting STAGE final]
-set lead_min 15.0
-set lead_max 60.0
+set layout [setting LEAD_LAYOUT $build_dir/final.odb]
+set lead_min 25.0
+set lead_max 50.0
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] {
@@ -23,7 +23,11 @@ foreach lef [concat $cell_lefs $sram_lefs] {
 foreach lib [concat [cell_libs [dict get {slow SS fast FF} $corner]] $sram_libs] {
     read_liberty $lib
 }
-read_db $build_dir/$stage.odb
+if {[file extension $layout] eq ".def"} {
+    read_def $layout
+} else {
+    read_db $layout
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -55,6 +55,20 @@ foreach pin $sram_pins {
     lassign [[[sta::sta_to_db_inst $sram] findITerm clk] getAvgXY] found x y
     $gate setLocation [expr {int($x)}] [expr {int($y)}]
 }
+# The gates of the input fields take their enable straight from a port, so
+# they take the SLVT gate, whose setup is the shortest.
+set port_gate_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach pattern $port_gates {
+        if {[string match $pattern [$inst getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $port_gate_cell]
+            incr port_gate_count
+            break
+        }
+    }
+}
+puts "cts: $port_gate_count input field gates in SLVT"
 detailed_placement
 
 clock_tree_synthesis \

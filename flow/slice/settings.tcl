@@ -175,9 +175,13 @@ set spare_strip     4.32
 # clock pin alone, so it is the SLVT x4 gate, placed at the pin.
 set sram_clock_lead   30
 set sram_gate_cell    ICGx4_ASAP7_75t_SL
-set sram_chain_buffer BUFx4_ASAP7_75t_L
+set sram_chain_buffer BUFx12_ASAP7_75t_L
 set sram_chain_stages 16
 set sram_hub_buffer   BUFx12_ASAP7_75t_L
+
+# Gates of the input fields, whose enables come straight from the ports
+set port_gate_cell    ICGx1_ASAP7_75t_SL
+set port_gates        {u_control_gate.* u_ckpt_gate.* source_part* dest_part* u_free_list.release_slot*}
 
 set clock_port        clk
 set clock_rc_layer    M5

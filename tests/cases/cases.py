@@ -647,6 +647,28 @@ def drop_currents(build, work):
 
 
 # ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# The routed slice with the hub of the checkpoint SRAMs' clock gates moved
+# 60 um east, away from the gates that its wires reach: the lead of those
+# SRAMs leaves its bounds at the slow corner, and the check must say so
+@case("clock_lead", "hub",
+      expect=(r"^clock_lead: slow, u_ckpt_store\.u_bank\d_ram\d\.u_sram/clk .* FAIL, outside ",
+              r"^clock_lead: slow FAIL, \d+ SRAM clocks outside the bounds$"),
+      inputs=["rat_slice/final.def"], timeout=600)
+def lead_hub(build, work):
+    def change(line, section):
+        fields = component(line) if section == "COMPONENTS" else None
+        if fields and fields[0] == "sram_hub_0":
+            return shift_place(line, 60000, 0)
+        return None
+
+    edit(build / "rat_slice/final.def", work / "final.def", change)
+    return layout("flow/slice/clock_lead.tcl", LEAD_LAYOUT=work / "final.def", LEAD_CORNER="slow")
+
+
+# ----------------------------------------------------------------------------
 # Slice straps at the top
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,25 @@
+// ============================================================================
+// ICGx4_ASAP7_75t_SL.v  Behavioural clock gate for simulation
+// ============================================================================
+
+module ICGx4_ASAP7_75t_SL (
+    output wire GCLK,
+    input  wire ENA,
+    input  wire SE,
+    input  wire CLK
+);
+
+    reg enable_latched;
+
+    // Transparent while the clock is low
+    // verilator lint_off LATCH
+    always @(*) begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+    // verilator lint_on LATCH
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
