@@ -113,9 +113,9 @@ fi
 {
     printf '%s\n' "${kit_models[@]}"
     echo "$work/asap7_flavors.v"
-    # The project's clock gate model follows the kit's, whose ICGx1 it
-    # replaces.
-    echo model/cells/ICGx1_ASAP7_75t_R.v
+    # The project's clock gate models replace the kit's ICGx1 and give the
+    # SLVT gates, which the flavour copies leave out, a model.
+    ls model/cells/*.v
     echo model/sram/fakeram_32x46.v
     echo model/sram/fakeram7_64x256.v
     [ "$level" = top ] && echo "$slice_netlist"
@@ -153,7 +153,7 @@ echo "scan_sim: $level, $chains chains passed"
     echo +incdir+$rtl_dir
     printf '%s\n' "${kit_models[@]}"
     echo "$work/asap7_flavors.v"
-    echo model/cells/ICGx1_ASAP7_75t_R.v
+    ls model/cells/*.v
     echo model/sram/fakeram_32x46.v
     echo model/sram/fakeram7_64x256.v
     if [ "$level" = top ]; then
