@@ -640,3 +640,316 @@ findings are numbered on from the third review.
        lowered by more than 0.5 ps to under the 10 ps margin a buffer (11
        buffers, 27 cells in all).
      - ``make flat-timing-eco`` (R19)
+
+5  Review of the clock gates of release 1.1
+===========================================
+
+The change on the branch ``power-gating`` (commits ``57258d9``, ``bce868d``
+and ``a59132a`` on the release 1.0.1 candidate ``7b0faae``) was reviewed
+apart from its making. Each of the seven SRAMs of a slice is clocked through
+``rat_clock_gate``, enabled by the SRAM's access enable. The group fields of
+the slice's input register load through 16 gates enabled by ``grp_valid``,
+and the release tags through five gates, each enabled by the two
+``rel_valid`` bits of its pair. In the layout the SRAM gates become
+``ICGx4_ASAP7_75t_SL`` at the SRAM clock pins, fed from the root buffer
+through one ``BUFx4`` stage and a ``BUFx12`` hub. The result registers take
+the LVT flavour in the final stage, and the layout holds the result ports to
+an output delay of 650 ps in place of the constraints' 575 ps. The table
+first gives how the change answers findings 16 to 20 and then numbers its
+own findings on from 38.
+
+The cases were worked on the RTL, the routed databases and the routed
+netlist. The RTL of the change and of the base was run side by side on the
+same random inputs, in the four-state simulator and in Verilator, and the
+change's RTL alone in the project's testbench (in both simulators), in the
+four-state reset run (seeds 1 to 3) and against its own routed netlist. The
+routed databases of both builds were read with the layout tool at the slow,
+fast and typical corners, on the flow's extraction, with the sign-off
+constraints read after the extraction as sign-off reads them. The routed
+netlist was proved equal to the change's RTL, its chains were traced and
+shifted, and the slice's power was taken with the project's power script on
+the workload's activity from the RTL, at the typical corner on the
+placement's estimate of the parasitics. The scripts and the one stand-in
+model were kept outside the repository.
+
+Sign-off was not run on the change at either level, and no layout was
+rebuilt. Flat timing across both levels, the drop analysis, the top's scan
+simulation, coverage, the sign-off command's mutants, DRC and LVS were not
+run. The slice's scan simulation ran only with a model of the SRAM gate cell
+written for the review (finding 39). Every timing figure below comes from
+the flow's extraction, which in the base differed from sign-off's by several
+picoseconds either way (R18), and every figure that involves an SRAM rests
+on its typical-only view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix asked, or reason for none
+     - Covered by
+   * - 16
+     - Finding 16, the SRAM lead and its taps. The SRAM clocks now leave the
+       root buffer on a branch of their own, one ``BUFx4`` stage beside the
+       root and a hub whose 128.2 um net feeds the seven gates, so no net of
+       the register tree carries them. At the slow corner the clock reaches
+       the hub's input at 89.7 ps, the gates' clock pins at 143.2 to 154.3 ps
+       and the SRAM clock pins at 193.6 to 209.7 ps, and at the fast corner at
+       52.2 ps, 82.2 to 93.3 ps and 109.5 to 124.4 ps. The register mean is
+       taken with the branch in place and reads 238.7 ps at the slow corner
+       after routing (235.2 ps in the base). ``flow/slice/clock_lead.tcl``
+       measures the lead at both corners. The SRAMs lead the mean by 29.0 to
+       45.1 ps at the slow corner and by 13.0 to 27.9 ps at the fast corner
+       (19.0 to 36.5 ps and 11.8 to 20.2 ps in the base).
+     - minor
+     - Answered in part. The branch and the script answer the taps and the
+       missing measurement. The spread of the lead and its bounds remain open
+       (findings 41 and 42).
+     - the slice's routed timing at both corners
+   * - 17
+     - Finding 17, gate enables outside the budget. The SRAM gates' clock pins
+       lead the register mean by 84.3 to 95.4 ps, and their enables have
+       +160.9 ps or more of gating setup at the slow corner. The 21 new gates
+       of the input register take their enables straight from ports (finding
+       40). Section 4.2 of the specification still has no row for any gate
+       enable, and no gated slice has been signed off.
+     - serious
+     - Not answered. The budget rows and the sign-off slack are still asked
+       for, now above all for the enables from the ports.
+     - sign-off of the gated slice (not run)
+   * - 18
+     - Finding 18, the specification. No document changed with the change.
+     - minor
+     - Not answered (finding 44).
+     - review of the specification
+   * - 19
+     - Finding 19, function. The comparison was repeated on the change and
+       extended to the input register's gates (finding 48).
+     - none
+     - Answered again. No mismatch, and a wrong enable shows.
+     - the side-by-side runs
+   * - 20
+     - Finding 20, glitches and hold. Every new gate latches its enable while
+       the clock is low. At the fast corner hold is +167.3 ps or more at the
+       SRAM gates' enables, +23.1 ps or more into the SRAMs (+19.6 ps in the
+       base) and +139.0 ps or more out of them. At the slow corner setup is
+       +206.6 ps or more into the SRAMs and +265.1 ps or more out of them.
+     - none
+     - The finding stands for this change.
+     - the slice's routed timing
+   * - 39
+     - The slice's scan shift simulation (``make scan-sim-slice``) stops
+       before it simulates. The final netlist holds seven
+       ``ICGx4_ASAP7_75t_SL``, which have no model, because the project models
+       only ``ICGx1_ASAP7_75t_R`` and the flavour copies leave every ``ICG``
+       cell out. The simulator reports seven instances of no module. ``make
+       ci`` and ``make signoff`` run this target, and the top's run reads the
+       same slice netlist. With a stand-in model of the same behaviour as the
+       project's gate, the four chains of 680, 681, 681 and 681 flops return
+       their patterns, ``+test=reset_both`` passes with the netlist in all
+       eight slices, and a copy with ``SE`` of ``source_part[0]``'s gate tied
+       low fails chain 0.
+     - serious
+     - Add a model of the SRAM gate cell beside the project's gate model, or
+       derive it from that model, and give the scan check a case with a cell
+       that has no model.
+     - ``make scan-sim-slice`` and ``make scan-sim-top``
+   * - 40
+     - The new gates are not tapped late enough to lead their flops by their
+       own delay alone. The tree builder put one clock buffer behind each of
+       the 21 gates, so at the slow corner a gate's clock pin leads its own
+       flops by 57.2 to 64.2 ps, of which 24.6 to 27.5 ps is the gate, and
+       leads the register mean by 57.0 to 62.0 ps. The release pairs' enables
+       pass a ``BUFx2`` port buffer and an ``OR2`` and keep only +5.7 to +10.6
+       ps of gating setup (``rel_valid[0]`` into ``release_pair[0]``: 575 ps
+       input delay, 69.5 ps of buffer and gate, 64.3 ps of setup). The group
+       gates keep +18.0 to +27.8 ps, where the thinnest gate enable of the
+       base slice kept +15.9 ps. This is the path that missed sign-off by 23.8
+       ps in R11, and sign-off has not been run on it.
+     - serious
+     - Take sign-off's slack at these ``ENA`` pins before release. Give each
+       release slot its own gate, which removes the ``OR2``, or keep the
+       buffer from behind the gates so that their clock pins arrive later. Add
+       the port-to-gate enable to section 4.2 with its parts: the input delay,
+       the port logic, the gate's setup of about 64 ps, the uncertainty and
+       the gate's lead on the mean.
+     - sign-off of the gated slice (not run)
+   * - 41
+     - The hub does not stand among the SRAMs. The stage places it at the mean
+       of the seven gates' positions, about (14.7, 56.4) um, which lies inside
+       the history SRAM, and placement moved it to that SRAM's north edge at
+       (15.2, 74.3) um. The bank 1 gates hang 50 to 62 um south of it on the
+       same net. Their clock pins see 58.0 to 59.5 ps of slew at the typical
+       corner, where sign-off allows an ASAP7 clock pin 60 ps, and 68.1 to
+       69.3 ps at the slow corner. The other four gates see 37.1 to 41.0 ps.
+       The bank 1 SRAMs lead the mean by 29.0 to 32.6 ps at the slow corner
+       and by 13.0 to 15.4 ps at the fast corner, the others by 41.9 to 45.1
+       ps and 24.6 to 27.9 ps.
+     - serious
+     - Drive each checkpoint bank from a stage of its own beside its gates, or
+       place the hub at the nearest legal site to the checkpoint column, and
+       report the slew at the gates' clock pins in the clock tree stage.
+     - the slice's routed timing at the typical corner and sign-off's clock
+       check (not run)
+   * - 42
+     - The lead check passes leads that the specification rejects. Sections 8,
+       11 and 17 give 25 to 40 ps with no corner, while
+       ``flow/slice/clock_lead.tcl`` bounds the lead to 15 to 60 ps at the
+       slow corner and only prints it at the fast one. Four SRAMs lead by more
+       than 40 ps at the slow corner, and all seven by less than 28 ps at the
+       fast one, where hold into them still holds with +23.1 ps or more. The
+       check runs in neither ``make ci`` nor ``make signoff``, and ``make
+       check-cases`` holds no bad input for it.
+     - minor
+     - Derive a bound for each corner in the specification, the slow one from
+       setup into the SRAMs and the fast one from their 50 ps hold, give the
+       script those bounds, and run it in CI and sign-off with a case that
+       fails.
+     - ``make clock-lead-slice``
+   * - 43
+     - The slice's power entry for the top's drop analysis is no longer a
+       full-load figure. Sign-off takes the slice's power over the whole
+       workload run, whose full-load window is 834 ns and idle window 917 ns
+       of 2,166 ns, and the gated SRAMs draw almost nothing while idle. The
+       project's power script on the workload's activity gives the gated slice
+       20.89 mW in the full-load window and 10.25 mW over the whole run (cells
+       and SRAMs, typical corner, placement estimate), against 30.67 mW and
+       27.33 mW in the base. In both revisions the entry lies about 14.5 mW
+       above the whole-run figure, about the 14 mW of SRAM current that the
+       configuration adds, so a gated slice draws about 35 mW at full load
+       against its entry of 24.754 mW. At full load the gates save about a
+       third of the slice's power, not the two fifths that the entries
+       suggest. The idle share of the slice's standard cells falls from 20.9%
+       to 7.2% in the same runs.
+     - minor
+     - Take the slice's entry from the full-load window, whose bounds the
+       workload prints, or state in section 13 that the entry is the
+       workload's mean and analyse the top's drop at full load as well. The
+       drop held at 1.65% with 41.76 mW a slice (R16), so no limit is at risk.
+     - ``make slice-power-entry`` and sign-off ir at the top (not run)
+   * - 44
+     - No document follows the change. Section 3 of the specification still
+       says that every clock-gate enable includes the reset of its domain,
+       which 28 new enables do not. Sections 4.2, 8, 11 and 17 give a lead of
+       about 30 ps (25 to 40 ps) and no gate enable, section 12 does not say
+       that the SRAM clocks are gated, section 13 asks for a full-load figure
+       (finding 43), and section 14 names ``ICGx1_ASAP7_75t_R`` for every
+       gate, where seven are ``ICGx4_ASAP7_75t_SL``. Section 12 matches the
+       design again in gating the slice input registers by their valid bits,
+       which had been untrue since R11. The test plan names none of the new
+       gates in its scan and mutant sections, runs/ holds no record of the
+       change, the open items of the repository overview still list the SRAM
+       gates as reverted and a slice's idle share as 21.5%, and the
+       integration notes give 41.76 mW a slice.
+     - minor
+     - Update sections 3, 4.2, 8, 11, 12, 13, 14 and 17 of the specification
+       and sections 4 and 8 of the test plan, and record the change's runs
+       before release.
+     - review of the specification
+   * - 45
+     - Enables that are too wide, or that lose ``scan_en``, show at no output.
+       Copies with a checkpoint or history SRAM gate held open, a source field
+       gate held open, the release gates enabled by any release, or ``SE`` of
+       a destination gate or of the history SRAM's gate tied low, each matched
+       the base in every cycle of three seeds of 100,000 cycles and passed all
+       eleven runs of the testbench. An open SRAM gate changes only the SRAMs'
+       power, which nothing bounds, since the idle power check counts standard
+       cells. An ``SE`` tied low shows only in the netlist's scan shift
+       (finding 39).
+     - minor
+     - Check in the testbench that each SRAM's clock pulses only in cycles
+       that access it, and list the new gates' mutants with their reasons in
+       section 8 of the test plan.
+     - the testbench, once the check is added
+   * - 46
+     - The layout does not meet its own result-port budget. With 650 ps of
+       output delay the routed slice misses by 14.0 ps at ``res_src_tag[223]``
+       (TNS 239.5 ps) at the slow corner, and the final stage reports its own
+       miss and goes on. It also swaps result flops to LVT after the repair,
+       which does not time them. Against the sign-off constraints the same
+       port has +61.0 ps, and in the slow view the worst clock-to-output of
+       the result and free-count ports fell from 387.1 ps (``free_count[1]``)
+       to 363.9 ps and their mean by 13.9 ps (first entry of each table). All
+       400 result flops are LVT, against 230 in the base. The whole slice
+       keeps +1.6 ps of setup at the slow corner and +6.8 ps of hold at the
+       fast corner (+2.9 ps and +6.7 ps in the base).
+     - minor
+     - Set the flow budget to what the layout closes, or have the final stage
+       fail when it misses, and swap the flops before the repair's last round
+       or time them again.
+     - the slice's final stage and timing views
+   * - 47
+     - The top's better setup does not come from the slice. On the flow's
+       extraction, with each build's slice views, the top's worst setup is
+       +28.2 ps against +20.3 ps in the base, in both on ``rob_release_valid``
+       into the top's own release gate. The slice-to-merge paths, which limit
+       the top at sign-off, keep +38.1 ps against +41.3 ps in the base,
+       although the slice's outputs come earlier. Hold at the fast corner is
+       +10.2 ps against +6.0 ps.
+     - minor
+     - Take flat timing and the top's sign-off with the gated slice before the
+       result path's margin is relied on.
+     - ``make flat-timing`` and the top's sign-off (not run)
+   * - 48
+     - No finding on the readers of the gated fields. ``grp_number_q``,
+       ``grp_op_valid_q``, ``grp_src_num_q``, ``grp_src_valid_q``,
+       ``grp_dst_num_q``, ``grp_dst_valid_q`` and the three checkpoint fields
+       act on the outputs, the map, the free list and the SRAMs only under
+       ``grp_valid_q``, through ``owned_src``, ``owned_dst`` and
+       ``bank_take``, which include it, or through the history row, which is
+       written only under ``row_write``, the registered ``grp_valid_q``. The
+       history-row and capture registers also load the held fields while reset
+       opens their gates, but those values reach an SRAM only under
+       ``row_write`` and ``cap_valid``, which reset clears. ``rel_tag_q[i]``
+       is read only where ``rel_valid_q[i]`` lands a push. In 63% of cycles
+       some held group field differed between the two designs, and in no cycle
+       did a field differ while ``grp_valid_q`` was set, nor a tag while its
+       ``rel_valid_q`` was.
+     - none
+     - Each field loads at every edge that its valid marks.
+     - the side-by-side runs
+   * - 49
+     - No finding on function. The ungated and gated slices ran side by side
+       on random inputs at every port, and their outputs and the read data of
+       all seven SRAMs were compared at every cycle. Runs of 1,000,000 cycles
+       with each of seeds 1 to 4 in the four-state simulator and seeds 5 and 6
+       in Verilator showed no mismatch. With seed 1, ``grp_valid`` was set in
+       27% of cycles, 2,294 groups came after 50 or more idle cycles, each
+       release pair was released by its even slot alone, its odd slot alone
+       and both at least 74,831 times each, 126,449 cycles released exactly
+       one slot, 694 resets of 1 to 6 cycles fell in mid-traffic, and
+       ``scan_en`` was high in bursts of 4 to 33 cycles in 13.6% of cycles.
+       The history SRAM saw 39.3% of the edges. Ten wrong enables differed in
+       every seed and failed ten or eleven of the testbench's eleven runs: an
+       SRAM gate enabled by the write alone or by the read alone, a release
+       gate on slots 2p and 2p + 2, on its even slot alone or on
+       ``rel_valid_q``, the control gate on ``grp_valid_q``, the checkpoint
+       gate only with a checkpoint, a source gate on its first source's valid
+       and a destination gate on its first slot's ``grp_op_valid``. A
+       destination gate enabled by any valid operation of its three slots left
+       every output equal and changed only the history SRAM's read data.
+     - none
+     - The testbench passes its eleven runs in both simulators, the four-state
+       reset run passes with seeds 1 to 3, and the routed netlist matched the
+       RTL in every known bit over two seeds of 20,000 cycles with ``scan_en``
+       low, with as many cycles of unknown bits as the base's netlist shows
+       against its RTL. The routed netlist was proved equal to the change's
+       RTL. Against the base's RTL the proof fails at the SRAM clock and
+       write-data pins, which differ by design.
+     - the testbench, the four-state reset run and ``make equiv-slice``
+   * - 50
+     - No finding on the port registers. The 478 registers behind the input
+       ports and the 409 ahead of the output ports lie within 6.9 ps of the
+       register mean at both corners, against the 30 ps that sign-off allows.
+     - none
+     - The gated flops arrive as the others do.
+     - sign-off's clock check (not run)
+   * - 51
+     - No finding on scan enables or chains. All 56 gates of the final netlist
+       take ``SE`` from ``scan_en`` through buffers and without inversion, and
+       the four chains hold 680, 681, 681 and 681 flops, within 1,500.
+     - none
+     - Every gate is open in shift.
+     - ``make scan-sim-slice`` once finding 39 is fixed
