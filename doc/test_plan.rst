@@ -443,6 +443,27 @@ leaves the free list as it is. The base revision's slice-level run sets
 that mutant aside by rule as equivalent, while the second revision's run
 drew it and counted it as a survivor.
 
+8.5  Clock-gate enables of the gated slice
+------------------------------------------
+
+A mutant that opens a clock gate of the SRAMs or of the slice's input
+fields at more edges than the design does, up to an enable stuck at 1,
+changes no output:
+
+* An SRAM's gate is enabled by the macro's own access enable ``ce_in``.
+  At an edge with ``ce_in`` low the macro neither reads nor writes and
+  keeps its read data, so the extra edges do nothing.
+* An input field register that loads at an edge where its valid is low
+  takes a value that is read only under ``grp_valid_q`` or its
+  ``rel_valid_q[i]``, and these are low in the cycle after such an edge.
+  The field is read only after an edge with its valid high, where the gate
+  is open in both designs and the same value is taken.
+
+Such mutants, and a gate's scan enable tied low, are therefore left to the
+power figures and to the scan shift simulation, which fails on a gate that
+stays shut in shift. A mutant that shuts a gate where the design opens it
+loses a field or an access and is caught by the bench.
+
 9  Project checks on bad inputs
 ===============================
 
