@@ -99,7 +99,7 @@ module rat_free_list (
     // ------------------------------------------------------------------------
 
     reg  [SLOTS-1:0]       rel_valid_q;
-    reg  [SLOTS*TAG_W-1:0] rel_tag_q;
+    wire [SLOTS*TAG_W-1:0] rel_tag_q;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -109,11 +109,29 @@ module rat_free_list (
         end
     end
 
-    // Taken at every edge and read only under rel_valid_q, for the same
-    // reason as the group fields of the slice
-    always @(posedge clk) begin
-        rel_tag_q <= rel_tag;
-    end
+    // A tag is read only under its rel_valid_q, so each loads only with its
+    // release, through a gate of its own whose enable is the port valid
+    // itself, as the slice's group fields are gated
+    genvar slot;
+    generate
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : release_slot
+            wire             slot_clk;
+            reg  [TAG_W-1:0] tag_q;
+
+            rat_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (rel_valid[slot]),
+                .scan_en   (scan_en),
+                .gated_clk (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                tag_q <= rel_tag[slot*TAG_W +: TAG_W];
+            end
+
+            assign rel_tag_q[slot*TAG_W +: TAG_W] = tag_q;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Release places

@@ -2,16 +2,22 @@
 # clock.tcl  SRAM clock pins for the clock tree stage
 # ============================================================================
 
-# The clock pins of every instance of the given SRAM masters. The tree
-# stage takes them off the register tree before clock_tree_synthesis and
-# hangs them on it again afterwards, a set lead ahead of the register
-# leaves, so that their inputs meet hold without buffers.
+# The clock pins of every instance of the given SRAM masters, or of the
+# clock gate in front of each where its clock is gated. The tree stage
+# takes them off the register tree before clock_tree_synthesis and hangs
+# them on it again afterwards, so that the SRAM clock pins arrive a set
+# lead ahead of the register leaves and their inputs meet hold without
+# buffers.
 proc sram_clock_pins {masters} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni $masters} continue
         foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] eq "clk"} {
+            if {[[$iterm getMTerm] getName] ne "clk"} continue
+            set gate [net_driver [$iterm getNet]]
+            if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+                lappend pins [$gate findITerm CLK]
+            } else {
                 lappend pins $iterm
             }
         }
@@ -19,34 +25,18 @@ proc sram_clock_pins {masters} {
     return $pins
 }
 
-# Output nets of the tree's buffers that the clock port feeds through
-# buffers alone, as {driver net}. Nets behind a clock gate are left out.
-proc ungated_tree_nets {clock_port} {
-    set block [ord::get_db_block]
-    set port_net [[$block findBTerm $clock_port] getNet]
-    set found {}
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} continue
-        set net [input_net $inst]
-        while {$net ne "NULL" && $net ne $port_net} {
-            set driver [net_driver $net]
-            if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
-            set net [input_net $driver]
-        }
-        if {$net eq $port_net} {
-            lappend found [list $inst [output_net $inst]]
+# Name of the SRAM clock pin that a pin of sram_clock_pins reaches
+proc sram_pin_behind {pin} {
+    set inst [$pin getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return "[$inst getName]/[[$pin getMTerm] getName]"
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "clk"} {
+            return "[[$iterm getInst] getName]/clk"
         }
     }
-    return $found
-}
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
+    error "sram_pin_behind: [$inst getName] drives no SRAM clock pin"
 }
 
 proc output_net {inst} {
@@ -67,87 +57,120 @@ proc net_driver {net} {
     return ""
 }
 
-proc output_pin_name {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    error "no output pin on [$inst getName]"
-}
-
-# Gives each SRAM clock pin a buffer of its own, fed from the ungated tree
-# net that brings the pin closest to the given lead ahead of the registers'
-# mean arrival. An SRAM clock pin loads 25 fF, so several of them on one
-# tree net would slow every register below it. The nearest nets that
-# arrive early enough are tried in turn, each timed with its wire, because
-# the wire to a far net costs more than the buffer. Returns
-# {instance net arrival} for each pin.
-proc hang_sram_clocks {pins clock_port buffer lead tries} {
+# The SRAM clocks leave the root buffer on a branch of their own: a chain of
+# buffers beside the root, and a wire to a hub buffer amid the gates of each
+# SRAM kind. The branch adds one small input to the root buffer's net and
+# loads no other net of the register tree or the port. Each hub takes the
+# chain stage that brings its SRAMs' mean arrival closest to the given lead
+# ahead of the registers' mean, and the stages after the last one taken
+# are removed.
+# Returns {stages sram_pin arrival ...}.
+proc build_sram_branch {pins clock_port chain_buffer hub_buffer lead stages} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $buffer]
-    set nets [ungated_tree_nets $clock_port]
-    if {![llength $nets]} {
-        error "cts: no ungated tree net to hang the SRAM clocks on"
+    set db [ord::get_db]
+    set port_net [[$block findBTerm $clock_port] getNet]
+    set roots [lmap iterm [$port_net getITerms] {$iterm getInst}]
+    if {[llength $roots] != 1} {
+        error "cts: the clock port drives [llength $roots] cells, not the root buffer alone"
     }
+    set root [lindex $roots 0]
+    set net [output_net $root]
+    lassign [$root getLocation] chain_x chain_y
+
+    set chain {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set cell [odb::dbInst_create $block [$db findMaster $chain_buffer] sram_chain_$stage]
+        set out [odb::dbNet_create $block sram_chain_${stage}_net]
+        $out setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $out
+        $cell setLocation $chain_x $chain_y
+        $cell setPlacementStatus PLACED
+        lappend chain [list $cell $out]
+        set net $out
+    }
+
+    # One hub for the gates of each SRAM kind, at their centroid, so that no
+    # hub wire runs past a macro to a far gate
+    set groups {}
+    set names {}
+    foreach pin $pins {
+        set name [sram_pin_behind $pin]
+        lappend names $name
+        dict lappend groups [get_property [[get_pins $name] instance] ref_name] $pin
+    }
+    set hubs {}
+    dict for {kind members} $groups {
+        set hub_x 0
+        set hub_y 0
+        foreach pin $members {
+            lassign [$pin getAvgXY] found x y
+            if {!$found} {
+                lassign [[$pin getInst] getLocation] x y
+            }
+            set hub_x [expr {$hub_x + $x / double([llength $members])}]
+            set hub_y [expr {$hub_y + $y / double([llength $members])}]
+        }
+        set hub [odb::dbInst_create $block [$db findMaster $hub_buffer] sram_hub_[llength $hubs]]
+        set hub_net [odb::dbNet_create $block sram_hub_[llength $hubs]_net]
+        $hub_net setSigType CLOCK
+        [$hub findITerm Y] connect $hub_net
+        foreach pin $members {
+            $pin connect $hub_net
+        }
+        $hub setLocation [expr {int($hub_x)}] [expr {int($hub_y)}]
+        $hub setPlacementStatus PLACED
+        lappend hubs $hub
+    }
+
+    # Each hub in turn takes the stage that brings its own SRAMs' mean
+    # closest to the target, with the hubs before it in place
     estimate_parasitics -placement
     set target [expr {[register_mean_arrival] - $lead}]
-
-    set arrivals {}
-    foreach item $nets {
-        lassign $item driver net
-        lappend arrivals [list $driver $net [clock_arrival [output_pin_name $driver]]]
-    }
-
-    set taps {}
-    set index 0
-    foreach pin $pins {
-        set inst [$pin getInst]
-        set sram_pin "[$inst getName]/[[$pin getMTerm] getName]"
-        lassign [$pin getAvgXY] found x y
-        if {!$found} {
-            lassign [$inst getLocation] x y
-        }
-
-        set name sram_clkbuf_$index
-        set cell [odb::dbInst_create $block $master $name]
-        set leaf [odb::dbNet_create $block ${name}_net]
-        $leaf setSigType CLOCK
-        [$cell findITerm Y] connect $leaf
-        $pin connect $leaf
-        $cell setLocation [expr {int($x)}] [expr {int($y)}]
-        $cell setPlacementStatus PLACED
-
-        set candidates {}
-        foreach item $arrivals {
-            lassign $item driver net arrival
-            if {$arrival > $target} continue
-            lassign [$driver getLocation] dx dy
-            lappend candidates [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
-        }
-        set candidates [lrange [lsort -integer -index 0 $candidates] 0 [expr {$tries - 1}]]
-        if {![llength $candidates]} {
-            error "cts: no tree net arrives before [format %.1f $target] ps for $sram_pin"
-        }
-
+    foreach hub $hubs members [dict values $groups] {
+        set group_names [lmap pin $members {sram_pin_behind $pin}]
         set best ""
-        foreach candidate $candidates {
-            set net [lindex $candidate 1]
-            [$cell findITerm A] connect $net
+        foreach item $chain {
+            lassign $item cell out
+            [$hub findITerm A] connect $out
             estimate_parasitics -placement
-            set arrival [clock_arrival $sram_pin]
-            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-                set best [list $net $arrival]
+            set sum 0.0
+            foreach name $group_names {
+                set sum [expr {$sum + [clock_arrival $name]}]
             }
-            [$cell findITerm A] disconnect
+            set mean [expr {$sum / [llength $group_names]}]
+            if {$best eq "" || abs($mean - $target) < abs([lindex $best 1] - $target)} {
+                set best [list $out $mean]
+            }
+            [$hub findITerm A] disconnect
         }
-        lassign $best net arrival
-        [$cell findITerm A] connect $net
-        lappend taps [list [$inst getName] [$net getName] $arrival]
-        incr index
+        lassign $best out mean
+        [$hub findITerm A] connect $out
+        puts [format "cts: %s hub on %s, its SRAMs' mean %.1f ps against a target of %.1f ps" \
+            [$hub getName] [$out getName] $mean $target]
     }
+    set kept [trim_sram_chain $chain]
     estimate_parasitics -placement
-    return $taps
+    puts "cts: SRAM branch of $kept chain stages"
+
+    set result [list $kept]
+    foreach name $names {
+        lappend result $name [clock_arrival $name]
+    }
+    return $result
+}
+
+# Chain stages after the last one that feeds a hub are taken out
+proc trim_sram_chain {chain} {
+    set kept [llength $chain]
+    foreach item [lreverse $chain] {
+        lassign $item cell net
+        if {[llength [$net getITerms]] > 1} break
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        incr kept -1
+    }
+    return $kept
 }
 
 # Clock arrival (ps, midway between early and late) at a pin, at the
@@ -190,7 +213,7 @@ proc report_clock_latency_spread {stage sram_pins} {
     puts [format "%s: %d register clock pins, arrival mean %.1f ps, %.1f to %.1f ps" \
         $stage [llength $arrivals] $mean $low $high]
     foreach pin $sram_pins {
-        set name "[[$pin getInst] getName]/clk"
+        set name [sram_pin_behind $pin]
         set arrival [clock_arrival $name]
         puts [format "%s: %s arrival %.1f ps, %.1f ps ahead of the mean" \
             $stage $name $arrival [expr {$mean - $arrival}]]

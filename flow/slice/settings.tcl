@@ -143,6 +143,7 @@ set setup_margin    0
 # Scan: flops by master, the enable port and the chains
 set plain_flop      DFFHQNx1
 set scan_flop       SDFHx1
+set result_flops    {u_rename.res_*}
 set scan_enable     scan_en
 set scan_chains     4
 set chain_limit     1500
@@ -168,11 +169,19 @@ set spare_strip     4.32
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins come off the register tree and are tapped this much
-# ahead of the register leaves, which meets their 50 ps hold without buffers.
+# The SRAM clocks run on a branch of their own from the root, timed to
+# arrive this much ahead of the register leaves, which meets the SRAM
+# inputs' 50 ps hold without buffers. Each gate drives its SRAM's 25 fF
+# clock pin alone, so it is the SLVT x4 gate, placed at the pin.
 set sram_clock_lead   30
-set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_clock_tries  8
+set sram_gate_cell    ICGx4_ASAP7_75t_SL
+set sram_chain_buffer BUFx12_ASAP7_75t_L
+set sram_chain_stages 16
+set sram_hub_buffer   BUFx12_ASAP7_75t_L
+
+# Gates of the input fields, whose enables come straight from the ports
+set port_gate_cell    ICGx1_ASAP7_75t_SL
+set port_gates        {u_control_gate.* u_ckpt_gate.* source_part* dest_part* u_free_list.release_slot*}
 
 set clock_port        clk
 set clock_rc_layer    M5
@@ -227,3 +236,18 @@ set port_buffer_out   BUFx6f_ASAP7_75t_R
 # own, so that the port buffer drives the spine's wire alone
 set port_split_cell   BUFx2_ASAP7_75t_R
 set port_buffer_skip  {clk hclk scan_en slice_id*}
+
+# ----------------------------------------------------------------------------
+# Result ports
+# ----------------------------------------------------------------------------
+
+# The top's result path from the slices to the merge has only a few
+# picoseconds to spare, so the layout holds the result ports to a budget
+# 75 ps tighter than the sign-off constraints give them, which keeps their
+# clock-to-output in the slice's view at or below that of release 1.0.1.
+set result_flow_delay 650
+
+proc budget_result_ports {} {
+    global result_flow_delay
+    set_output_delay {*}[at_mean_arrival clk] -max $result_flow_delay [get_ports {res_* free_count*}]
+}
