@@ -644,8 +644,8 @@ findings are numbered on from the third review.
 5  Review of the clock gates of release 1.1
 ===========================================
 
-The change on the branch ``power-gating`` (commits ``57258d9``, ``bce868d``
-and ``a59132a`` on the release 1.0.1 candidate ``7b0faae``) was reviewed
+The change on the branch ``power-gating`` (commits ``564ad3e``, ``ce198c3``
+and ``aa68b5d`` on the release 1.0.1 candidate ``7b0faae``) was reviewed
 apart from its making. Each of the seven SRAMs of a slice is clocked through
 ``rat_clock_gate``, enabled by the SRAM's access enable. The group fields of
 the slice's input register load through 16 gates enabled by ``grp_valid``,
