@@ -473,7 +473,7 @@ makes each input under ``build/cases/``, either as a small edit of a built
 layout, netlist, view or chain record as it stands, or as a small file
 written from scratch, runs the check on it and requires both its exit code
 and its verdict line. No layout stage is started, and the whole run takes
-about 30 s on one core. The floorplan and utilization checks read an edited
+about 40 s on one core. The floorplan and utilization checks read an edited
 copy of the placed DEF in place of the database. The scan shift script
 holds the top's chain record to the chains traced in the netlist before it
 starts the simulator, so its case ends there.
@@ -576,6 +576,11 @@ and the ECO check passes the base slice's final DEF against itself with 0.
      - segment currents ten times those of the analysis' own drop
      - ``ir_split: FAIL, traced 32.67 mV is 900.0% from the analysis' 3.27
        mV, more than 5%``
+   * - SRAM clock lead
+     - the routed slice's DEF with the hub of the checkpoint SRAMs' clock
+       gates moved 60 um east (clock-gated slice of release 1.1)
+     - ``clock_lead: slow, u_ckpt_store.u_bank0_ram0.u_sram/clk 61.7 ps
+       ahead of the mean FAIL, outside 25 to 50 ps``
    * - Slice straps at the top
      - the top's final DEF with the slices' M6 straps placed for a slice
        2.16 um taller
