@@ -84,9 +84,9 @@ The items below are open at release 1.0.1, each with its figure and cause.
 * Mutants that no output can show are argued in the test plan (section 8)
   and stay counted as survivors. The ECO top's mutant 24 survives without
   such an argument, and the bench has no test aimed at it.
-* CI takes 49 min 41 s alone against an aim of 30. The steps hold 38 min of
-  the 15 cores in all, and its longest step started late. The order of the
-  steps was changed after the release (R20, section 3).
+* CI took 49 min 41 s alone against an aim of 30, because its longest
+  step started late. With the steps reordered after the release it took
+  35 min 51 s (R20, section 3).
 
 1.4  Not run or not judged
 --------------------------

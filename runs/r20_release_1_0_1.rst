@@ -124,7 +124,9 @@ top's function check ended, but the layout checks listed ahead of it took
 the cores first. A replay of the scheduler with this run's step times
 gives 40.3 minutes when the function checks of both tops stand ahead of
 the layout checks, and that order was committed after the release
-(``b5aaede``). It has not been measured yet. The 30-minute aim would need
+(``b5aaede``). With it, CI on a clean clone of ``b608e55``, which also
+carries release 1.1's second attempt and the lead check (28 steps), took
+35 min 51 s alone and ended with ``ci: 28 passed, 0 failed``. The 30-minute aim would need
 less work in CI, such as fewer mutants or a cheaper layout check of the
 ECO revision.
 
