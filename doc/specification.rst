@@ -229,8 +229,8 @@ D1 to slice inputs (B)             2      100   230    60     40     25   80   2
 map and head loop (S1)             3      100   60     460    40     25   50   98
 slice results to ``dsp_`` (M)      4      100   220    150    40     25   85   213
 ``dsp_`` registers to pins         out    100   20     30     375    25   20   263
-capture to SRAM inputs (S2)        4      100   50     40     85     25   40   493
-SRAM access to its clock gate      3      100   50     330    85     25   40   203
+capture to SRAM inputs (S2)        4      100   50     40     90     25   40   488
+SRAM access to its clock gate      3      100   50     330    90     25   40   198
 port valids to input field gates   2      575   10     50     115    25   15   43
 slice free count to ``dec_ready``  any    100   210    150    40     25   85   223
 ``rob_`` pins to flush registers   0      420   20     60     40     25   40   228
@@ -243,9 +243,9 @@ walk register to map and head      e+3    100   50     330    40     25   45   2
 S1 has the least margin. Its logic is the head plus rank add, the ten-port
 select from the free-list ring, the last-writer select into each map entry
 and the load and undo muxes. The SRAM input setup of 85 ps is the derated
-50 ps setup plus the 30 ps by which the SRAM clock pins lead the register
+50 ps setup plus the 35 ps by which the SRAM clock pins lead the register
 leaves (section 11). The SRAM read paths start from that earlier clock and
-gain the same 30 ps. The SRAM clock gate's enable is the SRAM's access
+gain the same 35 ps. The SRAM clock gate's enable is the SRAM's access
 enable, launched at the register leaves and captured at the gate's clock
 pin, which leads the SRAM clock pin by the gate's own delay. Its setup
 column holds the gate's setup of about 45 ps and that lead. The input
@@ -444,9 +444,9 @@ accesses, so the gated clock changes no read.
 Each slice has about 580 SRAM inputs (53 on each checkpoint macro and 264 on
 the history macro). At the fast corner each is about 20 ps short of the
 50 ps hold, which would take about 1,100 hold buffers a slice. Instead the
-clock pins of the SRAMs are timed about 30 ps ahead of the register leaves
+clock pins of the SRAMs are timed about 35 ps ahead of the register leaves
 (section 11). That meets hold with about 10 ps to spare and costs the SRAM
-input paths 30 ps of their setup margin (section 4.2).
+input paths 35 ps of their setup margin (section 4.2).
 
 9  Sizing
 =========
@@ -659,10 +659,12 @@ recorded in the runs record.
 
 The SRAM clocks leave the slice's root buffer on a branch of their own, so
 that they load no net of the register tree: a chain of buffers beside the
-root, from which a hub buffer among the gates of each SRAM kind takes the
-stage that brings its SRAMs closest to a lead of 30 ps on the register
-leaves. Each SRAM's clock gate is an ``ICGx4`` in SLVT placed at the
-macro's clock pin, which it drives alone. At the slow corner the lead must
+root, and a hub buffer among the gates of each checkpoint bank and of the
+history SRAM. Each hub's wire is driven by a tap of its own beside the
+chain, and each hub takes the chain stage and its own size that bring its
+SRAMs closest to a lead of 35 ps on the register leaves. Each SRAM's clock
+gate is an ``ICGx4`` in SLVT placed at the macro's clock pin, which it
+drives alone. At the slow corner the lead must
 lie between 25 ps and 50 ps: more costs the SRAM input paths their setup
 (section 4.2), and less costs their hold at the fast corner, where the lead
 is about half as large and is stated in the runs record. A project script

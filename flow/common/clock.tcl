@@ -59,13 +59,14 @@ proc net_driver {net} {
 
 # The SRAM clocks leave the root buffer on a branch of their own: a chain of
 # buffers beside the root, and a wire to a hub buffer amid the gates of each
-# SRAM kind. The branch adds one small input to the root buffer's net and
-# loads no other net of the register tree or the port. Each hub takes the
-# chain stage that brings its SRAMs' mean arrival closest to the given lead
-# ahead of the registers' mean, and the stages after the last one taken
-# are removed.
+# group of SRAMs. The branch adds one small input to the root buffer's net
+# and loads no other net of the register tree or the port. Each hub takes
+# the chain stage that brings its SRAMs' mean arrival closest to the given
+# lead ahead of the registers' mean, and the stages after the last one
+# taken are removed. A group is a glob pattern on the SRAM instance's name;
+# an SRAM that matches none of them is an error.
 # Returns {stages sram_pin arrival ...}.
-proc build_sram_branch {pins clock_port chain_buffer hub_buffer lead stages} {
+proc build_sram_branch {pins clock_port chain_buffer hub_buffers lead stages hub_groups} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set port_net [[$block findBTerm $clock_port] getNet]
@@ -90,16 +91,28 @@ proc build_sram_branch {pins clock_port chain_buffer hub_buffer lead stages} {
         set net $out
     }
 
-    # One hub for the gates of each SRAM kind, at their centroid, so that no
-    # hub wire runs past a macro to a far gate
+    # One hub for the gates of each group, at their centroid, so that no hub
+    # wire runs past a macro to a far gate
     set groups {}
     set names {}
     foreach pin $pins {
         set name [sram_pin_behind $pin]
         lappend names $name
-        dict lappend groups [get_property [[get_pins $name] instance] ref_name] $pin
+        set sram [lindex [split $name /] 0]
+        set group ""
+        foreach pattern $hub_groups {
+            if {[string match $pattern $sram]} {
+                set group $pattern
+                break
+            }
+        }
+        if {$group eq ""} {
+            error "cts: SRAM $sram matches no hub group of {$hub_groups}"
+        }
+        dict lappend groups $group $pin
     }
     set hubs {}
+    set taps {}
     dict for {kind members} $groups {
         set hub_x 0
         set hub_y 0
@@ -111,7 +124,7 @@ proc build_sram_branch {pins clock_port chain_buffer hub_buffer lead stages} {
             set hub_x [expr {$hub_x + $x / double([llength $members])}]
             set hub_y [expr {$hub_y + $y / double([llength $members])}]
         }
-        set hub [odb::dbInst_create $block [$db findMaster $hub_buffer] sram_hub_[llength $hubs]]
+        set hub [odb::dbInst_create $block [$db findMaster [lindex $hub_buffers end]] sram_hub_[llength $hubs]]
         set hub_net [odb::dbNet_create $block sram_hub_[llength $hubs]_net]
         $hub_net setSigType CLOCK
         [$hub findITerm Y] connect $hub_net
@@ -121,33 +134,74 @@ proc build_sram_branch {pins clock_port chain_buffer hub_buffer lead stages} {
         $hub setLocation [expr {int($hub_x)}] [expr {int($hub_y)}]
         $hub setPlacementStatus PLACED
         lappend hubs $hub
+
+        # The hub's long wire is driven by a tap of its own beside the
+        # chain, so that a chain stage carries only short wires and a hub's
+        # choice does not slow the hubs on the same stage
+        set index [expr {[llength $hubs] - 1}]
+        set tap [odb::dbInst_create $block [$db findMaster $chain_buffer] sram_tap_$index]
+        set tap_net [odb::dbNet_create $block sram_tap_${index}_net]
+        $tap_net setSigType CLOCK
+        [$tap findITerm Y] connect $tap_net
+        [$hub findITerm A] connect $tap_net
+        $tap setLocation $chain_x $chain_y
+        $tap setPlacementStatus PLACED
+        lappend taps $tap
     }
 
-    # Each hub in turn takes the stage that brings its own SRAMs' mean
-    # closest to the target, with the hubs before it in place
+    # Each hub takes the chain stage and the hub buffer that bring its own
+    # SRAMs' mean closest to the target, with the other hubs in place. A
+    # chain stage moves the arrival by some 20 ps, and the hub's size by a
+    # few. A tap on a stage still loads it a little, so the choice is made
+    # again for every hub until none changes.
     estimate_parasitics -placement
     set target [expr {[register_mean_arrival] - $lead}]
-    foreach hub $hubs members [dict values $groups] {
-        set group_names [lmap pin $members {sram_pin_behind $pin}]
-        set best ""
-        foreach item $chain {
-            lassign $item cell out
-            [$hub findITerm A] connect $out
-            estimate_parasitics -placement
-            set sum 0.0
-            foreach name $group_names {
-                set sum [expr {$sum + [clock_arrival $name]}]
+    set choice [dict create]
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set changed 0
+        foreach hub $hubs tap $taps members [dict values $groups] {
+            set group_names [lmap pin $members {sram_pin_behind $pin}]
+            set input [$tap findITerm A]
+            set before [expr {[dict exists $choice $hub] ? [dict get $choice $hub] : ""}]
+            set best ""
+            foreach item $chain {
+                lassign $item cell out
+                if {[$input getNet] ne "NULL"} {
+                    $input disconnect
+                }
+                $input connect $out
+                set stage_means {}
+                foreach master $hub_buffers {
+                    $hub swapMaster [$db findMaster $master]
+                    estimate_parasitics -placement
+                    set sum 0.0
+                    foreach name $group_names {
+                        set sum [expr {$sum + [clock_arrival $name]}]
+                    }
+                    set mean [expr {$sum / [llength $group_names]}]
+                    lappend stage_means $mean
+                    if {$best eq "" || abs($mean - $target) < abs([lindex $best 2] - $target)} {
+                        set best [list $out $master $mean]
+                    }
+                }
+                # Later stages only arrive later
+                if {[tcl::mathfunc::min {*}$stage_means] > $target + 40} break
             }
-            set mean [expr {$sum / [llength $group_names]}]
-            if {$best eq "" || abs($mean - $target) < abs([lindex $best 1] - $target)} {
-                set best [list $out $mean]
+            lassign $best out master mean
+            $hub swapMaster [$db findMaster $master]
+            $input disconnect
+            $input connect $out
+            dict set choice $hub [list [$out getName] $master]
+            if {[dict get $choice $hub] ne $before} {
+                set changed 1
             }
-            [$hub findITerm A] disconnect
+            puts [format "cts: pass %d, %s (%s) on %s, its SRAMs' mean %.1f ps against a target of %.1f ps" \
+                $pass [$hub getName] $master [$out getName] $mean $target]
         }
-        lassign $best out mean
-        [$hub findITerm A] connect $out
-        puts [format "cts: %s hub on %s, its SRAMs' mean %.1f ps against a target of %.1f ps" \
-            [$hub getName] [$out getName] $mean $target]
+        if {!$changed} break
+    }
+    if {$changed} {
+        puts "cts: the hubs' choices still changed after [expr {$pass - 1}] passes; the last is kept"
     }
     set kept [trim_sram_chain $chain]
     estimate_parasitics -placement

@@ -77,8 +77,8 @@ clock_tree_synthesis \
     -max_skew $clock_max_skew \
     -no_gate_clones
 
-set branch [build_sram_branch $sram_pins $clock_port $sram_chain_buffer $sram_hub_buffer \
-    $sram_clock_lead $sram_chain_stages]
+set branch [build_sram_branch $sram_pins $clock_port $sram_chain_buffer $sram_hub_buffers \
+    $sram_clock_lead $sram_chain_stages $sram_hub_groups]
 foreach {sram arrival} [lrange $branch 1 end] {
     puts [format "cts: %s clock at %.1f ps" $sram $arrival]
 }

@@ -173,11 +173,21 @@ set spare_strip     4.32
 # arrive this much ahead of the register leaves, which meets the SRAM
 # inputs' 50 ps hold without buffers. Each gate drives its SRAM's 25 fF
 # clock pin alone, so it is the SLVT x4 gate, placed at the pin.
-set sram_clock_lead   30
+# The lead is aimed at 35 ps, inside the 25 to 50 ps that the lead check
+# allows at the slow corner: at 30 ps (R21, attempt 2) bank 1 led by only
+# 6 to 9 ps at the fast corner. The hub's size trims the arrival by a few
+# picoseconds within a chain stage's 20.
+set sram_clock_lead   35
 set sram_gate_cell    ICGx4_ASAP7_75t_SL
 set sram_chain_buffer BUFx12_ASAP7_75t_L
 set sram_chain_stages 16
-set sram_hub_buffer   BUFx12_ASAP7_75t_L
+set sram_hub_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# One hub for each checkpoint bank and one for the history SRAM. With one
+# hub for both banks (R21, attempt 2), its stage was chosen for their mean,
+# and the routed bank 1 led the registers by only 6 to 9 ps at the fast
+# corner, which left its write data 3.3 ps of hold.
+set sram_hub_groups   {u_ckpt_store.u_bank0_* u_ckpt_store.u_bank1_* u_hist_log.*}
 
 # Gates of the input fields, whose enables come straight from the ports
 set port_gate_cell    ICGx1_ASAP7_75t_SL
