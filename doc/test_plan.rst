@@ -385,6 +385,35 @@ rat_top    all modules    29 of 30     29 of 30     26
 rat_top    control logic  19 of 20     19 of 20     14
 =========  =============  ===========  ===========  =====
 
+The gated RTL of release 1.1 changes the draws, whose numbers follow the
+RTL text. In the whole sign-off runs of R22 the survivors and the mutants
+set aside or proved equivalent are those below; each survivor has the
+argument of an earlier one, and the one that touches a new gate is
+marked.
+
+=============  ======  ===================================================  ===============================
+Level          Mutant  Change                                               Outcome
+=============  ======  ===================================================  ===============================
+rat_slice      102     Free list: ring position 55 written at every write   survivor, no output changes
+                       of its row                                           (8.1)
+rat_slice      103     Checkpoint capture: the second checkpoint claims     survivor, no output changes
+                       both banks                                           (8.2)
+rat_slice      104     History SRAM's clock-gate enable stuck at 1 (new     set aside by the command; no
+                       gate)                                                output changes (8.5)
+rat_slice      5       ``scan_en`` inverted at the ``SE`` pin of a ring     proved equivalent by the
+                       row's gate                                           command
+rat_top        12      History SRAM of ``u_slice0``: bit 2 of a new tag     survivor, no output changes
+                       inverted at the write data                           (8.3)
+rat_top        104     Free list of ``u_slice4``: the clock of one ring     survivor, no output changes
+                       row runs at every edge                               (8.4)
+rat_top_eco    24      Free list of ``u_slice3`` (second revision's RTL):   survivor, open, no test aimed
+                       ``place_low[9]`` stuck at 1 in the place             at it
+                       convolution
+=============  ======  ===================================================  ===============================
+
+The slice caught 30 of 30 and 18 of 20, the top 29 of 30 and 19 of 20,
+and the ECO top 28 of 30 and 19 of 20, against bars of 26 and 14.
+
 8.1  Ring position written with its row
 ---------------------------------------
 
@@ -476,7 +505,8 @@ and its verdict line. No layout stage is started, and the whole run takes
 about 40 s on one core. The floorplan and utilization checks read an edited
 copy of the placed DEF in place of the database. The scan shift script
 holds the top's chain record to the chains traced in the netlist before it
-starts the simulator, so its case ends there.
+starts the simulator, so that case ends there; its other case runs the
+simulator on the slice.
 
 The cases and the answers that the checks gave on the working build are
 listed in the following table. Each check exits with 1 on its bad input,
@@ -517,6 +547,12 @@ and the ECO check passes the base slice's final DEF against itself with 0.
      - the top's record with the flop at chain 34, position 167 renamed
      - ``scan_sim: record chain 34: 1011 flops, netlist 1011, first differs
        at position 167``
+   * - Scan shift simulation
+     - the slice's final netlist with its first SRAM clock gate on a cell
+       that has no model (design review, finding 39)
+     - ``scan_sim: FAIL: simulator exit 1, see
+       build/cases/scan_sim/unmodelled/run/scan_sim.log``, whose simulator
+       names ``ICGx4_ASAP7_75t_NOMODEL`` as no module
    * - Slice model accuracy
      - one endpoint's model slack 3 ps above flat
      - ``view_accuracy: u_merge.data_q[457]$_SDFF_PP0_/D: model 15.4 ps is

@@ -301,6 +301,24 @@ def view_tables(work, offsets):
     return (write(work / "model.tsv", VIEW_HEADER + model), write(work / "flat.tsv", VIEW_HEADER + flat))
 
 
+# The slice's final netlist with one SRAM clock gate on a cell that has no
+# model (design review, finding 39): the simulator must stop at it
+@case("scan_sim", "unmodelled",
+      expect=r"^scan_sim: FAIL: simulator exit \d+, see \S+$",
+      inputs=["rat_slice/final.v"], timeout=600)
+def scan_unmodelled(build, work):
+    done = []
+
+    def change(line, section):
+        if not done and line.lstrip().startswith("ICGx4_ASAP7_75t_SL "):
+            done.append(line)
+            return line.replace("ICGx4_ASAP7_75t_SL ", "ICGx4_ASAP7_75t_NOMODEL ", 1)
+        return None
+
+    edit(build / "rat_slice/final.v", work / "final.v", change)
+    return Run(["tools/scan_sim.sh", "slice", work / "final.v"], {"SCAN_WORK": work / "run"})
+
+
 # One endpoint's model slack 3 ps above flat: the model is optimistic there
 @case("view_accuracy", "optimistic",
       expect=(r"^view_accuracy: u_merge\.data_q\[457\]\S+: model 15\.4 ps is optimistic against flat 12\.4 ps$",
@@ -650,7 +668,7 @@ def drop_currents(build, work):
 # SRAM clock lead
 # ----------------------------------------------------------------------------
 
-# The routed slice with the hub of the checkpoint SRAMs' clock gates moved
+# The routed slice with the hub of bank 0's SRAM clock gates moved
 # 60 um east, away from the gates that its wires reach: the lead of those
 # SRAMs leaves its bounds at the slow corner, and the check must say so
 @case("clock_lead", "hub",
