@@ -953,3 +953,69 @@ on its typical-only view.
      - none
      - Every gate is open in shift.
      - ``make scan-sim-slice`` once finding 39 is fixed
+
+Outcome in release 1.1. The gates went into release 1.1 after a second and
+a third attempt (R21, R22). The findings of this section stand as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - No.
+     - State in release 1.1
+     - Commit, check
+   * - 16
+     - Answered. Each checkpoint bank and the history SRAM has a hub and a tap
+       of its own, and the lead is bounded and measured (findings 41 and 42).
+     - ``0d262ee``, ``make clock-lead-slice``
+   * - 17
+     - Closed. Section 4.2 of the specification has rows for the SRAM gates'
+       enables and for the port valids into the input field gates, and the
+       gated slice signs off: every endpoint, the gates' ``ENA`` pins among
+       them, keeps the slice's worst setup slack or more (R22).
+     - ``536306a``, sign-off of ``rat_slice``
+   * - 18
+     - Closed with finding 44.
+     - ``536306a``
+   * - 39
+     - Closed. The scan simulation reads a model of every project clock gate,
+       and a case with an SRAM gate on a cell that has no model makes the
+       simulator stop.
+     - ``954d578``, ``8c0dd24``, ``make check-cases``
+   * - 40
+     - Closed. Each release tag has a gate of its own on its ``rel_valid``
+       bit, the input field gates are the SLVT ``ICGx1``, and sign-off
+       passes them (finding 17).
+     - ``536306a``, sign-off of ``rat_slice``
+   * - 41
+     - Closed in part. A hub stands among the gates of each bank, driven by a
+       tap beside the chain, and sign-off's clock check passes. The clock tree
+       stage prints the arrivals but not the slew at the gates' clock pins.
+     - ``0d262ee``, sign-off's clocks check
+   * - 42
+     - Closed. The specification bounds the lead to 25 to 50 ps at the slow
+       corner and states it at the fast one, the script uses those bounds,
+       and it runs in CI and ``make signoff`` with a case that moves a hub.
+     - ``536306a``, ``make clock-lead-slice``, ``make check-cases``
+   * - 43
+     - Open. The slice's entry in the top's drop analysis is still sign-off's
+       power over the whole workload run, not the full-load window.
+     - none
+   * - 44
+     - Closed. Sections 3, 4.2, 8, 11, 12, 14 and 17 of the specification,
+       test plan section 8.5 and the run records follow the gates.
+     - ``536306a``, ``bb63ee2``, ``34863d9``
+   * - 45
+     - Open as to the bench, which stays locked for release 1.1. Test plan
+       section 8.5 gives why a wider enable changes no output.
+     - ``bb63ee2``
+   * - 46
+     - Open in part. The result flops now take LVT before the repair as well
+       as after it, but the routed slice still misses its own 650 ps result
+       budget (by 10.4 ps in R22's build), which the final stage prints and
+       goes past. Sign-off's budget is met.
+     - ``536306a``, the slice's final stage
+   * - 47
+     - Closed by the top's sign-off and flat timing with the gated slice in
+       release 1.1 (R22).
+     - ``make signoff``

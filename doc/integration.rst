@@ -76,17 +76,42 @@ hold in both modes.
 =======  ======  ===========================  ==========  =========================
 Clock    Port    Functional mode              Scan shift  Inside the block
 =======  ======  ===========================  ==========  =========================
-Core     clk     0.8333 ns                    10 ns       both levels, 526.6 ps
-                                                          insertion, 30.7 ps skew
-Fabric   hclk    2.5 ns, asynchronous to clk  10 ns       top only, 120.7 ps
-                                                          insertion, 3.4 ps skew
+Core     clk     0.8333 ns                    10 ns       both levels, 548.8 ps
+                                                          insertion, 34.6 ps skew
+Fabric   hclk    2.5 ns, asynchronous to clk  10 ns       top only, 120.4 ps
+                                                          insertion, 3.8 ps skew
 =======  ======  ===========================  ==========  =========================
 
 Insertion and skew were measured flat across both levels at the slow corner
-in the base (R18), against limits of 650 ps and 120 ps. The ECO revision
-reads 527.5 ps and 31.5 ps for clk (R19). The top's timing views carry the
+in the base of release 1.1 (R22), against limits of 650 ps and 120 ps; in
+release 1.0.1 they were 526.6 ps and 30.7 ps for clk (R20). The top's
+timing views carry the
 insertion of each clock as its clock tree path at each corner, so that the
 core's tree can balance the block's registers against its own.
+
+Since release 1.1 the clocks of the slices' SRAMs and input fields are
+gated (specification, sections 8, 11 and 12). Each slice holds the clock
+gates below, 61 in all, and the top its own 149; every gate is a
+latch-based cell of the kit that takes ``scan_en`` and is open in shift.
+No gate's enable comes from outside the block but the input field gates',
+which take the ``grp_valid`` and ``rel_valid`` ports straight, within the
+port budgets of section 4.
+
+=======================  =====  ==================================================
+Cell                     Count  Gates
+=======================  =====  ==================================================
+``ICGx4_ASAP7_75t_SL``   7      each SRAM's clock, enabled by its access in the
+                                cycle, at the SRAM's clock pin (new in 1.1)
+``ICGx1_ASAP7_75t_SL``   26     the slice's group fields on ``grp_valid`` and
+                                each release tag on its ``rel_valid`` bit (new
+                                in 1.1)
+``ICGx1_ASAP7_75t_R``    28     the slice's own registers, as in release 1.0.1
+=======================  =====  ==================================================
+
+The SRAM gates hang on a branch of their own from the slice's clock root,
+so that they lead the slice's registers by 30.7 to 37.4 ps at the slow
+corner and 13.4 to 18.4 ps at the fast corner (R22). The slices' timing
+views include the gates, and the core sees no new clock pin.
 
 3.2  Resets
 -----------
@@ -164,10 +189,31 @@ each such crossing (22 rows of 18 straps, 396 points a rail). The drop along
 an M7 strap between two feed points grows with the square of their distance
 (specification, section 13).
 
-The block takes 353.9 mW on the workload in both revisions (R18), that is
-about 0.51 A on each rail at 0.70 V, or 1.3 mA for each feed point on
-average. Each slice takes 41.76 mW of it (R18), which the top's drop
-analysis counts explicitly.
+The block takes 220.9 mW on the workload in both revisions of release 1.1
+(R22), 353.9 mW in release 1.0.1 (R18), that is about 0.32 A on each rail
+at 0.70 V, or 0.8 mA for each feed point on average. Each slice takes
+25.14 mW of it (R22), which the top's drop analysis counts explicitly.
+
+The current of each rail at full load and at idle is given below, from
+the project's power script on the workload's full-load window (834 ns at
+10,000 operations per 1,000 cycles) and idle window (917 ns with clocks
+running and no group or flush), at the typical corner on the layout tool's
+extraction of the base's final layouts (R22). The two rails carry the same
+current. A slice's figures are the mean of its eight copies. Sign-off's
+workload figure above is taken over the whole run at its own corner, and
+is not the sum of the two windows.
+
+=============================  ==========  ========  ==========  ========
+Part                           Full load             Idle
+-----------------------------  --------------------  --------------------
+                               Power       Current   Power       Current
+=============================  ==========  ========  ==========  ========
+Slice, standard cells          6.82 mW     9.7 mA    0.66 mW     0.9 mA
+Slice, seven SRAMs             14.50 mW    20.7 mA   0.90 mW     1.3 mA
+Slice                          21.32 mW    30.5 mA   1.57 mW     2.2 mA
+Top's own cells                43.67 mW    62.4 mA   1.92 mW     2.7 mA
+Block (top and eight slices)   214.2 mW    306 mA    14.46 mW    20.7 mA
+=============================  ==========  ========  ==========  ========
 
 The specification limits the static drop to 3% per rail and shares it
 between the levels, because their drops add. Sign-off states the drop as a
@@ -176,10 +222,11 @@ share of 0.70 V (27.5 mV is 3.92%). The measured drops are below.
 ==============  ==============  ============================  ======
 Part            Share of 3%     Measured                      Run
 ==============  ==============  ============================  ======
-Slice           1%              0.69% (4.86 mV) at its M5     R18
-                                pins
-Top             2%              1.67% (11.71 mV) at           R18
-                                ``u_slice2``
+Slice           1%              0.49% (3.43 mV) at its M5     R22
+                                pins; 0.69% in release 1.0.1
+Top             2%              1.20% (8.37 mV) at a column   R22
+                                repeater; 1.67% in release
+                                1.0.1
 Above M7        core's budget   not analysed, feed points     n/a
                                 taken as ideal
 ==============  ==============  ============================  ======
@@ -248,22 +295,24 @@ after (G, s). On a checkpointed branch it therefore walks from the next
 checkpoint instead of restoring in one read, within the same limit of
 6 cycles plus one per group walked.
 
-The ECO adds 7 cells to each slice and 27 to the top, where it also removes
-2, and moves no cell (specification, section 15.2). Both revisions have the
-same LEF abstracts, the same ports and the same port budgets. Their timing
-models differ only by the few picoseconds that the rerouted nets move. The
-block's figures of both revisions are below.
+In release 1.1 the ECO adds 7 cells to each slice and 39 to the top (16
+for the change and 23 hold buffers), removes none and moves no cell
+(specification, section 15.2); in release 1.0.1 it added 27 at the top.
+Both revisions have the same LEF abstracts, the same ports and the same
+port budgets. Their timing models differ only by the few picoseconds that
+the rerouted nets move. The block's figures of both revisions in release
+1.1 are below.
 
 ================================  ==============  ==============  ========
 Figure                            Base            ECO             Run
 ================================  ==============  ==============  ========
-Setup slack, slice                +10.2 ps        +8.9 ps         R18
-Hold slack, slice                 +6.4 ps         +6.4 ps         R18
-Setup slack, top                  +4.2 ps         +5.6 ps         R18, R19
-Hold slack, top                   +5.1 ps         +4.8 ps         R18, R19
-Flat hold, fast corner            +1.5 ps         +1.5 ps         R18, R19
-Static drop, top, worst rail      1.67%           1.67%           R18, R19
-Power on the workload             353.9 mW        353.9 mW        R18, R19
+Setup slack, slice                +10.6 ps        +9.6 ps         R22
+Hold slack, slice                 +5.8 ps         +5.8 ps         R22
+Setup slack, top                  +6.8 ps         +0.8 ps         R22
+Hold slack, top                   +8.5 ps         +2.2 ps         R22
+Flat hold, fast corner            +5.8 ps         +2.9 ps         R22
+Static drop, top, worst rail      1.20%           1.20%           R22
+Power on the workload             220.9 mW        221.0 mW        R22
 ================================  ==============  ==============  ========
 
 8  Hand-off views

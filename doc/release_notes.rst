@@ -6,14 +6,142 @@
 Hollandite-RAT release notes
 ==============================
 
-1  Release 1.0.1
+1  Release 1.1
+==============
+
+Release 1.1 of Hollandite-RAT is the commit tagged ``release-1.1``. It
+gates the clocks of each slice's seven SRAMs and of its input fields, in both revisions, and its run records are R21 (attempts 1
+and 2), R22 (attempt 3) and R23 (the release run).
+
+1.1  Changes from release 1.0.1
+-------------------------------
+
+This is an RTL change after the freeze of release 1.0, made for the power
+of R15 and R18. The ports, the port budgets, the LEF abstracts' outline and
+pins and the ECO's function are those of release 1.0.1.
+
+==================  ==========================================================
+Change              Content
+==================  ==========================================================
+SRAM clock gates    Each SRAM's clock runs only in cycles that access it,
+                    through a gate enabled by its access enable (an SLVT
+                    ``ICGx4`` at the macro's pin), on a clock branch of its
+                    own from the slice's root, with a hub for each
+                    checkpoint bank and for the history SRAM. The SRAMs lead
+                    the slice's registers by 30.7 to 37.4 ps at the slow
+                    corner and 13.4 to 18.4 ps at the fast corner.
+Input field gates   The slice's group fields load only when ``grp_valid`` is
+                    set and each release tag only when its ``rel_valid`` bit
+                    is, through 26 SLVT ``ICGx1`` gates.
+Result registers    The slice's result registers are LVT, and its layout
+                    holds the result ports to a budget 75 ps tighter than
+                    sign-off's.
+Top's final stage   Cells on paths within the routed repair's margin take
+                    the SLVT flavour of the same cell, and input-port
+                    endpoints near hold take a buffer of their own, against
+                    the reference register that sign-off takes at the fast
+                    corner.
+Checks              The SRAM lead is bounded and measured on the routed
+                    slice (``make clock-lead-slice``), and the scan
+                    simulation models the SLVT gates; both have bad-input
+                    cases (26 cases in all).
+==================  ==========================================================
+
+1.2  Power, before and after
+----------------------------
+
+The job's power targets against release 1.0.1 (R18, R20) and release 1.1
+(R22) are given below. Sign-off's figures are over the whole workload
+run; the idle shares are the project's power script's, standard cells
+only, on the workload's full-load and idle windows.
+
+==========================================  ============  ============  ==========
+Figure                                      Release       Release 1.1   Target
+                                            1.0.1
+==========================================  ============  ============  ==========
+Slice power at full load (``power_mw``)     41.76 mW      25.14 mW      28.0 mW
+Top power at full load (``power_mw``)       353.9 mW      220.9 mW      245 mW
+Idle standard-cell power, a slice alone     21.5%         9.7%          15%
+Idle standard-cell power, whole block       14.0%         7.3%          15%
+==========================================  ============  ============  ==========
+
+Every power target is met. The split of one slice and of the top's own
+cells, from the power script at the typical corner (mW), is below.
+
+==========================  ============  ============  ============  ============
+Group                       Slice 1.0.1   Slice 1.1     Top 1.0.1     Top 1.1
+==========================  ============  ============  ============  ============
+SRAM macros, full load      23.72         14.50         n/a           n/a
+Clock tree, full load       1.31          1.64          2.67          2.78
+Registers, full load        2.80          2.61          6.03          6.01
+Other logic, full load      3.16          2.95          34.99         34.88
+SRAM macros, idle           23.50         0.90          n/a           n/a
+Cells, idle                 1.47          0.66          2.05          1.92
+==========================  ============  ============  ============  ============
+
+1.3  Signed off
+---------------
+
+The table below gives the verdict and main figures of each configuration
+in the whole sign-off runs of the third attempt (R22). The release run
+from a clean checkout of the release commit is R23.
+
+===============  ============  ========  ========  ======  ========
+Configuration    Whole run     Setup     Hold      Drop    Power
+===============  ============  ========  ========  ======  ========
+rat_slice        PASS          +10.6 ps  +5.8 ps   0.49%   25.1 mW
+rat_slice_eco    PASS          +9.6 ps   +5.8 ps   0.49%   25.1 mW
+rat_top          PASS          +6.8 ps   +8.5 ps   1.20%   220.9 mW
+rat_top_eco      PASS          +0.8 ps   +2.2 ps   1.20%   221.0 mW
+===============  ============  ========  ========  ======  ========
+
+The slice's LEF abstract is the same bytes as in release 1.0.1. The top's
+has the same outline, pins, sides and layers, but most pins stand at other
+places along their sides, because the top's placement places them against
+its placed cells; an integration must take the new abstract.
+
+1.4  Open items
+---------------
+
+The items below are open at release 1.1, each with its figure and cause.
+
+* The ECO revision's top keeps +0.8 ps of setup and +2.2 ps of hold
+  against the +5.0 ps and +3.9 ps asked (release 1.0.1's figures less
+  1 ps). Its worst paths are ones that the ECO adds or reroutes
+  (``u_flush_ctl.flush_slot_q[2]`` into ``u_slice0``, and from
+  ``rob_flush_keep``), which the ECO stage does not mend as the base's
+  final stage does; it uses 39 of its 40 cells.
+* The flat slow-corner hold fell from +21.0 ps to +6.6 ps, on the paths
+  from ``rob_flush_valid`` into the merge, whose cells the top's swap made
+  SLVT. The flat fast-corner hold, the worst of both, rose from +1.5 ps to
+  +5.8 ps.
+* Review findings 43 (the slice's power entry at the top is the workload's
+  mean), 45 (no bench check of the SRAM clock pulses; the bench is locked)
+  and 46 (the routed slice misses its own tighter result budget) are open
+  (design review, section 5).
+* The slice's spare gates stand 27 to 70 um from the compare that the keep
+  flush changes, and the ECO does not use them (finding 30).
+* Mutants that no output can show are argued in the test plan (section 8)
+  and stay counted as survivors. The ECO top's mutant 24 survives without
+  such an argument.
+
+1.5  Not run or not judged
+--------------------------
+
+As for release 1.0.1 (section 2.4). The top's own wide registers were not
+gated, because the top's standard cells idle at 4.4% of their full load
+(R22). The SRAMs' idle power is bounded by no check: the idle share counts
+standard cells only, and the SRAM lead is bounded at the slow corner and
+only stated at the fast one.
+
+2  Release 1.0.1
 ================
 
 Release 1.0.1 of Hollandite-RAT is commit ``7b0faae``, tagged
 ``release-1.0.1``. It is a maintenance release of both revisions of release
 1.0, and its run record is R20 (``runs/r20_release_1_0_1.rst``).
 
-1.1  Changes from release 1.0
+2.1  Changes from release 1.0
 -----------------------------
 
 The changes are listed below. Only the ECO revision's top layout differs
@@ -46,7 +174,7 @@ Test inputs         Bad inputs of every own check are made by
                     5% from the analysis'.
 ==================  ==========================================================
 
-1.2  Signed off
+2.2  Signed off
 ---------------
 
 The table below gives the verdict of each configuration in ``make signoff``
@@ -67,7 +195,7 @@ ECO revision). ``make handoff`` built every view of both revisions. CI
 passed on the release commit (``ci: 27 passed, 0 failed``, 49 min 41 s
 alone on the machine).
 
-1.3  Open items
+2.3  Open items
 ---------------
 
 The items below are open at release 1.0.1, each with its figure and cause.
@@ -88,12 +216,12 @@ The items below are open at release 1.0.1, each with its figure and cause.
   step started late. With the steps reordered after the release it took
   35 min 51 s (R20, section 3).
 
-1.4  Not run or not judged
+2.4  Not run or not judged
 --------------------------
 
-As for release 1.0 (section 2.4), except that CI ran on the release commit.
+As for release 1.0 (section 3.4), except that CI ran on the release commit.
 
-2  Release 1.0
+3  Release 1.0
 ==============
 
 Release 1.0 of Hollandite-RAT is commit ``b20d098``. It hands off two
@@ -115,7 +243,7 @@ The release was built from a clean checkout of that commit with ``make
 signoff`` and ``make handoff``, and each configuration was then run with
 ``signoff run --release``. The run record is R18 (``runs/r18_release.rst``).
 
-2.1  Signed off
+3.1  Signed off
 ---------------
 
 The table below gives the verdict of each configuration in ``make signoff``
@@ -137,7 +265,7 @@ and moves), except flat timing of the ECO revision, which missed hold at
 the fast corner by 0.2 ps (section 2.2). ``make handoff`` built every view of
 both revisions.
 
-2.2  Open items
+3.2  Open items
 ---------------
 
 The items below are open at release 1.0, each with its figure and cause.
@@ -165,7 +293,7 @@ The items below are open at release 1.0, each with its figure and cause.
   and stay counted as survivors: the slice catches 100% and 90%, the top
   96.7% and 95%, and the ECO top 93.3% and 95%.
 
-2.3  After release 1.0
+3.3  After release 1.0
 ----------------------
 
 One change followed the release. The top's ECO stage now gives every
@@ -178,7 +306,7 @@ build: SIGNOFF PASS for ``rat_top_eco`` (30 passed, setup +5.6 ps, hold
 corner, and every other own check of the ECO top passed. That change has
 no release run.
 
-2.4  Not run or not judged
+3.4  Not run or not judged
 --------------------------
 
 * SRAM timing rests on the kit's typical views, derated by 10%, and SRAM

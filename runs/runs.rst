@@ -54,13 +54,19 @@ is the synthesized standard-cell area.
    R21    rat_top    ci layout  -1.1         -1.1        +6.9       0           0      n/a
    R21    slice ECO  ci layout  +11.0        0           +3.3       0           0      n/a
    R21    top ECO    ci layout  -0.5         -0.5        +7.5       0           0      n/a
+   R22    rat_slice  sign-off   +10.6        0           +5.8       0           0      n/a
+   R22    rat_top    sign-off   +6.8         0           +8.5       0           0      n/a
+   R22    slice ECO  sign-off   +9.6         0           +5.8       0           0      n/a
+   R22    top ECO    sign-off   +0.8         0           +2.2       0           0      n/a
    =====  =========  =========  ===========  ==========  =========  ==========  =====  ===========
 
-The records are ``r01_first_synthesis.rst`` to ``r21_power_gates.rst``.
-The rows of R17 to R20 named ECO are the ECO revision (``rat_slice_eco`` and
+The records are ``r01_first_synthesis.rst`` to ``r22_release_1_1.rst``.
+The rows of R17 to R22 named ECO are the ECO revision (``rat_slice_eco`` and
 ``rat_top_eco``). R18 and R20 are releases 1.0 and 1.0.1 from a clean
 checkout, and their rows are the release runs. R21's rows are the layout
-checks of CI on release 1.1's second attempt, the clock-gated slice. R14's rows
+checks of CI on release 1.1's second attempt, the clock-gated slice.
+R22's rows are the whole sign-off runs of the third attempt in the working
+build. R14's rows
 are slack runs of sign-off alone, and R15's row is the gated slice's top,
 which was reverted. R09's
 clock-tree row is its first tree, with the SRAM clocks on a shared tap.

@@ -4,4 +4,4 @@
 # own whole sign-off run (runs/signoff.csv, rat_slice power_mw). make
 # slice-power-entry fails when the two part.
 [power]
-macro_mw.rat_slice = 25.0740
+macro_mw.rat_slice = 25.1353

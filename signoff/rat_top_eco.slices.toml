@@ -4,4 +4,4 @@
 # slice's own whole sign-off run (runs/signoff.csv, rat_slice_eco power_mw).
 # make slice-power-entry-eco fails when the two part.
 [power]
-macro_mw.rat_slice = 41.7610
+macro_mw.rat_slice = 25.1357
