@@ -80,9 +80,9 @@ global_route -start_incremental
 set hold_buffer BUFx2_ASAP7_75t_R
 set increment_cells {
     sum   XOR2x1_ASAP7_75t_R
-    carry {BUFx4_ASAP7_75t_R AND2x2_ASAP7_75t_R AND3x4_ASAP7_75t_R AND4x2_ASAP7_75t_R}
+    carry {BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_R AND3x1_ASAP7_75t_R AND4x1_ASAP7_75t_R}
     flop  SDFHx1_ASAP7_75t_R
-    raw   INVx4_ASAP7_75t_R
+    raw   INVx8_ASAP7_75t_R
 }
 set slot_flops {}
 for {set bit 0} {$bit < 4} {incr bit} {
@@ -264,6 +264,46 @@ dict for {pin slack} [hold_slacks $hold_watch] {
         lappend hold_pins $pin
         puts [format "eco: hold at %s %.2f ps, %.2f ps before the ECO" $pin $slack $before]
     }
+}
+
+# The new flops' inputs from the clk input ports. Sign-off picks the port
+# budgets' reference register at the fast corner alone, the flow on both
+# corners at once, and it reads the top's own extraction. On the new
+# flops' inputs from rob_flush_keep sign-off read hold 8 to over 17 ps
+# lower than the flow (R23, R24), as on the base's port endpoints, for
+# which the base's final stage allows 14 ps. Such an input within that
+# offset of the margin gets a buffer too, where its setup slack has room
+# for the buffer's delay (about 28 ps at the slow corner).
+set port_hold_offset 14
+set port_hold_setup  40
+set port_hold_limit  [expr {$hold_margin + $port_hold_offset}]
+set eco_inputs {}
+foreach inst $eco_added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne ""} {
+                dict set eco_inputs [get_full_name $pin] 1
+            }
+        }
+    }
+}
+set clk_inputs [get_ports -quiet [lsearch -all -inline -not -exact \
+    [lmap port [all_inputs] {get_full_name $port}] clk]]
+foreach path [find_timing_paths -path_delay min -from $clk_inputs -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $port_hold_limit] {
+    set pin  [get_full_name [$path pin]]
+    set hold [expr {[$path slack] * 1e12}]
+    if {![dict exists $eco_inputs $pin] || [lsearch -exact $hold_pins $pin] >= 0} {
+        continue
+    }
+    set setup [get_property [$path pin] slack_max]
+    if {$setup < $port_hold_setup} {
+        puts [format "eco: port hold at %s %.2f ps left, setup %.2f ps" $pin $hold $setup]
+        continue
+    }
+    lappend hold_pins $pin
+    puts [format "eco: port hold at %s %.2f ps, setup %.2f ps" $pin $hold $setup]
 }
 if {[llength $hold_pins]} {
     set eco_touched {}
