@@ -19,7 +19,8 @@ flat timing of both levels and for work on the block itself.
 Both levels of both revisions are signed off, and section 9 lists what is
 open. Figures below name the run record that made them (R18 is release 1.0,
 built and signed off from a clean checkout, R19 the top's ECO after it, R12
-an earlier run). Outline, pins and supply
+an earlier run, R22 the whole sign-off runs of release 1.1 and R23 its
+release run from a clean checkout, whose figures equal R22's). Outline, pins and supply
 straps were read from the LEF abstracts by ``scripts/block_pins.py``, which
 ``make handoff`` runs, and are the same in both revisions.
 
@@ -400,14 +401,14 @@ the shift constraints.
 9  Not signed off
 =================
 
-Both levels of both revisions pass their whole sign-off (SIGNOFF PASS, R18
-for release 1.0, R19 for the top's ECO after it). The following are open:
+Both levels of both revisions pass their whole sign-off (SIGNOFF PASS) in
+release 1.1 (R22) and in its release run from a clean checkout (R23). The
+following are open:
 
-* The top's setup margin at sign-off is 4.2 ps in the base and
-  +5.6 ps in the ECO revision, on the slices' result path down the
-  spine to the merge registers.
-* The top's ECO of R19 came after release 1.0. It was checked in the
-  working build, not from a clean checkout, and has no release run.
+* The top's setup margin at sign-off is +6.8 ps in the base and +0.8 ps
+  in the ECO revision, whose worst path runs from
+  ``u_flush_ctl.flush_slot_q[2]`` into ``u_slice0``; the ECO revision's
+  hold is +2.2 ps, from ``rob_flush_keep`` (R22).
 * The SPEF files are the flow's own extraction, since sign-off keeps none.
 * DRC passed with 12,299 markers in the slice and 113,476 in the top (R18),
   in the rules that stock blocks also break, which sign-off does not judge.

@@ -9,8 +9,8 @@ Hollandite-RAT release notes
 1  Release 1.1
 ==============
 
-Release 1.1 of Hollandite-RAT is the commit tagged ``release-1.1``. It
-gates the clocks of each slice's seven SRAMs and of its input fields, in both revisions, and its run records are R21 (attempts 1
+Release 1.1 of Hollandite-RAT is commit ``9101906``, tagged
+``release-1.1``. It gates the clocks of each slice's seven SRAMs and of its input fields, in both revisions, and its run records are R21 (attempts 1
 and 2), R22 (attempt 3) and R23 (the release run).
 
 1.1  Changes from release 1.0.1
@@ -82,23 +82,29 @@ Cells, idle                 1.47          0.66          2.05          1.92
 1.3  Signed off
 ---------------
 
-The table below gives the verdict and main figures of each configuration
-in the whole sign-off runs of the third attempt (R22). The release run
-from a clean checkout of the release commit is R23.
+The table below gives the verdict of each configuration in ``make signoff``
+and in its release run from a clean checkout of the release commit (R23),
+with the main figures of the former, which equal those of the third
+attempt's whole runs (R22).
 
-===============  ============  ========  ========  ======  ========
-Configuration    Whole run     Setup     Hold      Drop    Power
-===============  ============  ========  ========  ======  ========
-rat_slice        PASS          +10.6 ps  +5.8 ps   0.49%   25.1 mW
-rat_slice_eco    PASS          +9.6 ps   +5.8 ps   0.49%   25.1 mW
-rat_top          PASS          +6.8 ps   +8.5 ps   1.20%   220.9 mW
-rat_top_eco      PASS          +0.8 ps   +2.2 ps   1.20%   221.0 mW
-===============  ============  ========  ========  ======  ========
+===============  ============  ============  ========  ========  ======  ========
+Configuration    make signoff  Release run   Setup     Hold      Drop    Power
+===============  ============  ============  ========  ========  ======  ========
+rat_slice        PASS          PASS          +10.6 ps  +5.8 ps   0.49%   25.1 mW
+rat_slice_eco    PASS          PASS          +9.6 ps   +5.8 ps   0.49%   25.1 mW
+rat_top          PASS          PASS          +6.8 ps   +8.5 ps   1.20%   220.9 mW
+rat_top_eco      PASS          PASS          +0.8 ps   +2.2 ps   1.20%   221.0 mW
+===============  ============  ============  ========  ========  ======  ========
 
-The slice's LEF abstract is the same bytes as in release 1.0.1. The top's
-has the same outline, pins, sides and layers, but most pins stand at other
+``make signoff`` passed all 38 steps, every project check of both
+revisions included (flat fast hold +5.8 ps in the base and +2.9 ps in the
+ECO revision). ``make handoff`` built every view of both revisions. The
+slice's LEF abstract is the same bytes as in release 1.0.1. The top's has
+the same outline, pins, sides and layers, but most pins stand at other
 places along their sides, because the top's placement places them against
-its placed cells; an integration must take the new abstract.
+its placed cells; an integration must take the new abstract. CI passed on
+the release commit (``ci: 28 passed, 0 failed``, 63 min 11 s beside
+``make signoff``).
 
 1.4  Open items
 ---------------

@@ -58,12 +58,16 @@ is the synthesized standard-cell area.
    R22    rat_top    sign-off   +6.8         0           +8.5       0           0      n/a
    R22    slice ECO  sign-off   +9.6         0           +5.8       0           0      n/a
    R22    top ECO    sign-off   +0.8         0           +2.2       0           0      n/a
+   R23    rat_slice  release    +10.6        0           +5.8       0           0      n/a
+   R23    rat_top    release    +6.8         0           +8.5       0           0      n/a
+   R23    slice ECO  release    +9.6         0           +5.8       0           0      n/a
+   R23    top ECO    release    +0.8         0           +2.2       0           0      n/a
    =====  =========  =========  ===========  ==========  =========  ==========  =====  ===========
 
-The records are ``r01_first_synthesis.rst`` to ``r22_release_1_1.rst``.
-The rows of R17 to R22 named ECO are the ECO revision (``rat_slice_eco`` and
-``rat_top_eco``). R18 and R20 are releases 1.0 and 1.0.1 from a clean
-checkout, and their rows are the release runs. R21's rows are the layout
+The records are ``r01_first_synthesis.rst`` to ``r23_release_1_1_run.rst``.
+The rows of R17 to R23 named ECO are the ECO revision (``rat_slice_eco`` and
+``rat_top_eco``). R18, R20 and R23 are releases 1.0, 1.0.1 and 1.1 from a
+clean checkout, and their rows are the release runs. R21's rows are the layout
 checks of CI on release 1.1's second attempt, the clock-gated slice.
 R22's rows are the whole sign-off runs of the third attempt in the working
 build. R14's rows
