@@ -116,7 +116,9 @@ The items below are open at release 1.1, each with its figure and cause.
   1 ps). Its worst paths are ones that the ECO adds or reroutes
   (``u_flush_ctl.flush_slot_q[2]`` into ``u_slice0``, and from
   ``rob_flush_keep``), which the ECO stage does not mend as the base's
-  final stage does; it uses 39 of its 40 cells.
+  final stage does; it uses 39 of its 40 cells. After the release,
+  ``main`` changes the ECO stage (R24), which gives +6.9 ps and +8.1 ps
+  with 20 cells; that change is not in release 1.1.
 * The flat slow-corner hold fell from +21.0 ps to +6.6 ps, on the paths
   from ``rob_flush_valid`` into the merge, whose cells the top's swap made
   SLVT. The flat fast-corner hold, the worst of both, rose from +1.5 ps to

@@ -62,15 +62,17 @@ is the synthesized standard-cell area.
    R23    rat_top    release    +6.8         0           +8.5       0           0      n/a
    R23    slice ECO  release    +9.6         0           +5.8       0           0      n/a
    R23    top ECO    release    +0.8         0           +2.2       0           0      n/a
+   R24    top ECO    sign-off   +6.9         0           +8.1       0           0      n/a
    =====  =========  =========  ===========  ==========  =========  ==========  =====  ===========
 
-The records are ``r01_first_synthesis.rst`` to ``r23_release_1_1_run.rst``.
-The rows of R17 to R23 named ECO are the ECO revision (``rat_slice_eco`` and
+The records are ``r01_first_synthesis.rst`` to ``r24_eco_top_timing.rst``.
+The rows of R17 to R24 named ECO are the ECO revision (``rat_slice_eco`` and
 ``rat_top_eco``). R18, R20 and R23 are releases 1.0, 1.0.1 and 1.1 from a
 clean checkout, and their rows are the release runs. R21's rows are the layout
 checks of CI on release 1.1's second attempt, the clock-gated slice.
 R22's rows are the whole sign-off runs of the third attempt in the working
-build. R14's rows
+build. R24's row is the whole run of the changed ECO top after release
+1.1, whose verdict was FAIL on ``levels`` alone (R24, section 3). R14's rows
 are slack runs of sign-off alone, and R15's row is the gated slice's top,
 which was reverted. R09's
 clock-tree row is its first tree, with the SRAM clocks on a shared tap.

@@ -57,17 +57,17 @@ rat_top_eco,bench_full_start_ns,188.158
 rat_top_eco,bench_idle_end_ns,1967.08
 rat_top_eco,bench_idle_start_ns,1049.68
 rat_top_eco,bench_ops_per_kcycle,10000
-rat_top_eco,cell_area_um2,5037.2
+rat_top_eco,cell_area_um2,5035.89
 rat_top_eco,core_area_um2,90942.8
 rat_top_eco,die_area_um2,90942.8
-rat_top_eco,eco_cells_changed,39
+rat_top_eco,eco_cells_changed,20
 rat_top_eco,excepted_endpoints,312
 rat_top_eco,exceptions,14
-rat_top_eco,hold_slack_ns,0.002205
+rat_top_eco,hold_slack_ns,0.008081
 rat_top_eco,max_delays_ns,3.3333
 rat_top_eco,period_ns,0.8333
-rat_top_eco,power_mw,220.955
-rat_top_eco,setup_slack_ns,0.000819
+rat_top_eco,power_mw,220.947
+rat_top_eco,setup_slack_ns,0.006863
 rat_top_eco,synth_cells,17303
 rat_top_eco,timed_endpoints,25734
-rat_top_eco,wire_length_um,1.05234e+06
+rat_top_eco,wire_length_um,1.05246e+06
