@@ -100,18 +100,26 @@ sign-off folders, so it held no run of the slice's ECO revision, whose
 GDS this top instantiates. That slice's GDS is the same bytes as in R23,
 whose whole run of it passed; with that run's folder copied into the
 working build, ``signoff run signoff/rat_top_eco.toml --only levels`` gave
-``PASS  levels  1 of 1 items passed``. No whole run of the changed ECO top
-has passed in one piece: its SIGNOFF PASS waits for the next whole run, as
-``make signoff`` makes it. The run wrote its figures to
-``runs/signoff.csv`` all the same, and its check lines are in
-``runs/signoff/rat_top_eco.txt``.
+``PASS  levels  1 of 1 items passed``. The run wrote its figures to
+``runs/signoff.csv`` all the same.
+
+A second whole run, ``signoff run signoff/rat_top_eco.toml -j 14`` with
+the slice's run in place, then passed in 32 min 1 s, its record check
+against those figures included:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rat_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its check lines are in ``runs/signoff/rat_top_eco.txt``.
 
 .. table:: Sign-off figures of the ECO top
 
    ==========================  ===============  ===============
    Figure                      Release 1.1      This run
    ==========================  ===============  ===============
-   Verdict                     PASS (R23)       FAIL, levels only
+   Verdict                     PASS (R23)       PASS (second run)
    Setup, slow func            +0.8 ps          +6.9 ps
    Hold                        +2.2 ps          +8.1 ps
    Power, workload             220.955 mW       220.947 mW
@@ -166,7 +174,8 @@ pending list) passed.
 6  What is open
 ===============
 
-The changed ECO revision is on ``main`` and not released; a release of it
-needs a release run from a clean checkout. Release 1.1's ECO top keeps its
+The changed ECO revision is on ``main`` and signed off in the working
+build, but not released; a release of it needs a release run from a clean
+checkout. Release 1.1's ECO top keeps its
 +0.8 ps and +2.2 ps. The flat timing targets of the ECO revision are given
 in section 4.

@@ -71,8 +71,9 @@ The rows of R17 to R24 named ECO are the ECO revision (``rat_slice_eco`` and
 clean checkout, and their rows are the release runs. R21's rows are the layout
 checks of CI on release 1.1's second attempt, the clock-gated slice.
 R22's rows are the whole sign-off runs of the third attempt in the working
-build. R24's row is the whole run of the changed ECO top after release
-1.1, whose verdict was FAIL on ``levels`` alone (R24, section 3). R14's rows
+build. R24's row is the changed ECO top after release 1.1, whose first
+whole run failed ``levels`` alone and whose second passed, with the same
+figures (R24, section 3). R14's rows
 are slack runs of sign-off alone, and R15's row is the gated slice's top,
 which was reverted. R09's
 clock-tree row is its first tree, with the SRAM clocks on a shared tap.
