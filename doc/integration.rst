@@ -118,8 +118,7 @@ views include the gates, and the core sees no new clock pin.
 -----------
 
 Both resets are active low, asserted asynchronously and released through
-two-stage synchronizers inside the block. ``rst_n`` may therefore be released
-at any time. ``hresetn`` is released synchronously to hclk, as AHB-Lite
+two-stage synchronizers inside the block. ``hresetn`` is released synchronously to hclk, as AHB-Lite
 requires, and passes a synchronizer as well. The constraints bound the path
 from each reset pin to its synchronizers by one period of its clock, with no
 hold check.
@@ -127,10 +126,10 @@ hold check.
 =========  ======  ==============  ==============================================
 Reset      Clock   Path bound      Release
 =========  ======  ==============  ==============================================
-``rst_n``  clk     833.3 ps        The core domain is in reset up to the third
-                                   clk edge after ``rst_n`` rises.
-                                   ``dec_ready`` and ``rob_flush_ready`` are
-                                   high from the fifth edge.
+``rst_n``  clk     833.3 ps        At any time. The edges at which the core
+                                   domain leaves reset and accepts decode and
+                                   flushes again are given in the interface
+                                   specification, section 2.1.
 hresetn    hclk    2.5 ns          The manager must drive IDLE transfers while
                                    ``hresetn`` is low. A transfer may start in
                                    the first hclk cycle after it rises.

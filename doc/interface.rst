@@ -77,8 +77,10 @@ OKAY and correct data. It never waits without bound.
 
 The first decode transfer after a core reset can complete at the first clk
 edge at which ``dec_ready`` is high. ``dec_ready`` and ``rob_flush_ready``
-are high from the fifth clk edge after ``rst_n`` rises, so that a transfer
-can complete at that edge.
+are high from the fifth clk edge after ``rst_n`` rises, or from the sixth
+where ``rst_n`` rises within the synchronizer's setup or hold time of an
+edge, so that a transfer can complete at that edge. The edge counts of this
+section are counted alike.
 
 2.2  Fabric reset alone
 -----------------------
@@ -88,8 +90,11 @@ AHB-Lite requires, and the slave holds ``ahb_readyout`` high and drives an
 OKAY response. A transfer started while ``hresetn`` is low is outside the
 protocol, and its outcome is not specified. The CONTROL register returns
 to its reset value. Renaming, restores and the counters in the core domain
-continue. A request that was in flight into the core domain when the fabric
-reset was asserted completes in the core domain, and its answer is dropped.
+continue. A core-domain access is sent, with its write data, at the
+earliest at the hclk edge that ends the first cycle of its data phase. A
+fabric reset asserted before it is sent drops it. A request that was in
+flight into the core domain when the fabric reset was asserted completes in
+the core domain, and its answer is dropped.
 A manager may start a transfer in the first hclk cycle after ``hresetn``
 rises, so that its address phase completes at the second hclk edge after the
 release. That transfer is captured and served: ``ahb_readyout`` is held low
@@ -104,6 +109,8 @@ completes normally. It is never dropped.
 
 Decode presents a group on a valid/ready link. A transfer takes place at a
 rising clk edge at which ``dec_valid`` and ``dec_ready`` are both high.
+Decode may change or withdraw an offered group at any edge without a
+transfer.
 ``dec_ready`` is a register output. Operation i of the group uses the
 fields listed below, where source j of operation i is index 3i + j.
 
@@ -133,7 +140,10 @@ walking the history, and the BRANCH_ERR status bit is set.
 
 ``dec_ready`` is high at an edge only if, counting everything that the groups
 already accepted may still take, at least one dispatch credit, one group
-number, two checkpoints and ten free tags in every slice remain. Each
+number, two checkpoints and ten free tags in every slice remain. Once seven
+edges have passed since the last transfer, retire, release or credit, or the
+end of a restore or reset, ``dec_ready`` is high exactly when these remain.
+Each
 accepted group is counted as taking ten tags from every slice for five edges
 after its acceptance, until the slice's registered free count reflects its
 pops. A decode stream at one group a cycle therefore needs about 70 free tags
@@ -206,7 +216,9 @@ rob_release_tag     in    110    Tag of release i in bits 11i+10 to 11i
 
 A flush is accepted at a rising edge at which ``rob_flush_valid`` and
 ``rob_flush_ready`` are both high. It names an operation (group G, slot s)
-that has been presented on dispatch and has not been flushed. The flush
+that has been presented on dispatch and has not been flushed. A flush or a
+retire may name a group from the edge that ends the cycle in which it is
+presented. The flush
 restores the rename state to the point just before that operation, and every
 later operation is discarded. ``rob_flush_keep`` selects the keep flush of
 the second revision, which restores to the point just after the operation.
@@ -229,7 +241,9 @@ retire is sampled. ``rob_retire_group``
 must name the oldest allocated group. A retire that names another group, or
 that arrives when no group is allocated, is ignored and sets RETIRE_ERR one
 edge later. BRANCH_ERR is set when a group with three or more branches is
-launched to the slices. A discarded group does not set it.
+launched to the slices, even when a flush then walks it back. A group
+accepted at or after the flush edge is discarded before launch and does not
+set it.
 
 A release returns a tag to its slice's free list. The ROB releases the prior
 tag of each retired operation, and must release only a tag that is neither
@@ -260,8 +274,8 @@ ahb_resp         out   1      HRESP, 1 for ERROR
 
 A transfer starts when ``ahb_sel``, ``ahb_ready`` and bit 1 of
 ``ahb_trans`` are high at an hclk edge. A transfer with ``ahb_size`` other
-than 2, or to an address that is not in section 4, ends with a two-cycle
-ERROR response. Fabric-domain registers answer with zero wait states. A
+than 2, or to an address that is not in section 4, ends at once with a
+two-cycle ERROR response. Fabric-domain registers answer with zero wait states. A
 core-domain register is reached through a request and acknowledge crossing
 and answers after several wait states, during which ``ahb_readyout`` is low.
 
@@ -299,7 +313,8 @@ Offset   Name          Access  Domain   Reset        Description
                                                      RETIRE_ERR (sticky), bit 2
                                                      RESTORING
 0x0C     STATUS_CLEAR  WO      clk      n/a          Writing 1 to bit 0 or 1
-                                                     clears that STATUS bit
+                                                     clears that STATUS bit.
+                                                     Reads as zero.
 0x10     GROUPS        RO      clk      0x00000000   Groups presented
 0x14     OPERATIONS    RO      clk      0x00000000   Valid operations presented
 0x18     FLUSHES       RO      clk      0x00000000   Flushes accepted
@@ -310,7 +325,7 @@ Offset   Name          Access  Domain   Reset        Description
 
 The counters are 32 bits wide and wrap. COUNT_EN reaches the core domain
 through a two-stage synchronizer, so a change takes effect two or three clk
-cycles later. A counter read returns a value sampled in the core domain while
+cycles later. A core reset leaves the core domain's copy as it is. A counter read returns a value sampled in the core domain while
 the access waits, so events of the same few cycles may or may not be counted.
 A STATUS_CLEAR write that meets a setting event in the same clk cycle leaves
 the bit set. One core-domain access is in flight at a time, because the

@@ -143,13 +143,12 @@ input fields leave it out, because what they clock holds no reset state:
 their enables come from flops that reset to 0 or from the top's valid
 registers, so those clocks stop during reset.
 
-The core domain is in reset while ``rst_n`` is low and up to the third clk
-edge after it rises. ``dec_ready`` and ``rob_flush_ready`` are high from the
-fifth clk edge after ``rst_n`` rises. While ``hresetn`` is low the AHB-Lite
-manager drives IDLE transfers, as the protocol requires, and a transfer
-started in that time is outside the protocol. What each reset does alone,
-and what the first access after it sees, is given in the interface
-specification, sections 2.1 and 2.2.
+While ``hresetn`` is low the AHB-Lite manager drives IDLE transfers, as the
+protocol requires, and a transfer started in that time is outside the
+protocol. The edges at which the core domain leaves reset and accepts
+decode and flushes again, what each reset does alone, and what the first
+access after it sees are given in the interface specification, sections 2.1
+and 2.2.
 
 The domains meet at three crossings, listed below.
 
