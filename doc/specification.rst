@@ -397,7 +397,10 @@ logical number.
 Checkpoints are allocated in program order around the ring, so two in one
 group land in different banks. Decode is held off while fewer than two are
 free, so every branch of a legal group gets one. The checkpoint choice takes
-the oldest checkpoint at or after the flush point.
+the oldest checkpoint at or after the flush point. The launched checkpoints
+at or after it form one run in ring order, and the choice is the run's
+first entry: the entry whose ring predecessor is not in the run, or the
+ring's head when all 64 entries are in it.
 
 The checkpoint ring sits in the south strip with flush control, which reads
 its whole table. ``rat_group_in`` keeps north copies of the ring's pointers

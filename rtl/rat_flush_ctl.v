@@ -199,9 +199,13 @@ module rat_flush_ctl (
     endgenerate
 
     // Launched checkpoints at or after the flush point form one run in ring
-    // order, and the choice is its first entry.
+    // order, and the choice is its first entry: a candidate whose ring
+    // predecessor is not one, or the candidate at the head. When every entry
+    // is a candidate, as in a full ring flushed at its oldest checkpoint, the
+    // entry at the head alone starts the run.
+    wire [ENTRIES-1:0] head_entry = from_head & ~{from_head[ENTRIES-2:0], 1'b0};
     wire [ENTRIES-1:0] candidate  = in_range & after;
-    wire [ENTRIES-1:0] first_next = candidate & ~{candidate[ENTRIES-2:0], candidate[ENTRIES-1]};
+    wire [ENTRIES-1:0] first_next = candidate & (head_entry | ~{candidate[ENTRIES-2:0], candidate[ENTRIES-1]});
 
     reg [ENTRIES-1:0] first_q;
     reg [ENTRIES-1:0] stop_q;
