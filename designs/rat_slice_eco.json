@@ -59,7 +59,7 @@
       "+test=workload +revision=eco",
       "+test=review_walk +revision=eco",
       "+test=review_flush +revision=eco",
-      "+test=review_ckpt +revision=eco",
+      "+test=review_ckpt,full_ring +revision=eco",
       "+test=review_stall +revision=eco",
       "+test=review_reset +revision=eco",
       "+test=reset_both +revision=eco",

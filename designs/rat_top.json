@@ -73,6 +73,7 @@
       "+test=review_ckpt",
       "+test=review_stall",
       "+test=review_reset",
+      "+test=full_ring",
       "+test=reset_both",
       "+test=registers",
       "+test=random +seed=1",

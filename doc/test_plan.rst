@@ -18,8 +18,8 @@ which it reaches as ``dut.u_slice0`` to ``dut.u_slice7``.
 2.5 ns, with unrelated phases. The bench changes its inputs at falling edges
 and samples outputs at rising edges, so a netlist with a built clock tree
 sees no race. A run draws its random numbers from its own generator, seeded
-by ``+test`` and ``+seed``, so it repeats on any simulator and from any start
-state. Nothing is judged until each reset has held for four edges of its
+by ``+test`` and ``+seed``, so it repeats in one simulator from any start
+state. Two simulators can give one seed different counts (section 3). Nothing is judged until each reset has held for four edges of its
 clock.
 
 1.1  Reference model
@@ -169,6 +169,9 @@ register.
    * - ``+test=review_reset``
      - Core reset and fabric reset alone in mid-traffic, inputs driven at random during resets, a counter read during a core reset, ID and CONTROL accesses during a core reset, a core reset between request and acknowledge, a core reset during a restore, the first access on each interface after each reset, including an AHB transfer in the first hclk cycle after ``hresetn`` rises
      - 6, 7, resets
+   * - ``+test=full_ring``
+     - 32 groups with branches at slots 2 and 6 taken at consecutive edges after a core reset, which fill the checkpoint ring, a flush on the first branch of group 0 that must load checkpoint 0 without a walk, with ``rob_flush_ready`` and ``dec_ready`` high again at edge 6 and WALKED unchanged, a second fill taken one group a cycle, flushes on a full ring between the oldest group's two branches and with the last group taken two to four edges before the flush, a flush with 63 checkpoints in use, and traffic that keeps the ring close to full
+     - Interface specification, sections 3.1, 5.1 and 5.2
    * - ``+test=reset_both``
      - Both resets asserted within one clk period of each other in mid-traffic with a core-domain read in flight, and ``hresetn`` asserted 12 clk cycles after ``rst_n``, released fabric first and core first, the first AHB transfer after ``hresetn`` rises and the first decode transfer after ``rst_n`` rises, a shift of 1,100 cycles (longer than any chain of the final netlists) with random ``scan_in`` while both are held, then core pulses shorter than a clk period (between two edges and across one) with a fabric pulse shorter than an hclk period
      - Resets, scan
@@ -279,11 +282,21 @@ The restore-time check on ``dec_ready`` is made only when credits, group
 numbers, checkpoints and tags are free with a margin for the block's own
 accounting, and the liveness check only with a wider margin. Counter and
 STATUS reads are judged within a window of a few edges unless traffic has
-stopped. Flushes name valid operations only. Reads of STATUS_CLEAR are not
-issued, since their result is not specified. The base revision's runs test
-the keep flush as an ordinary flush, which is what that revision does. The
-second revision (specification, section 15.1) adds ``+test=keep_flush``
-and runs every test with ``+revision=eco``.
+stopped. The bench therefore does not check the rule that ``dec_ready`` is
+high exactly when room remains once seven edges have passed (interface
+specification, section 3.1). Flushes name valid operations only. Reads of
+STATUS_CLEAR, which return zero, are not issued. No port shows the
+checkpoint read, so ``+test=full_ring`` judges a restore without a walk by
+its time, the WALKED counter and the renames that follow it.
+``+test=review_ckpt`` fills the ring but flushes only its younger half.
+One seed gives different group counts in Verilator and in the project's
+simulator, because the clock drivers draw their random numbers in an order
+that depends on the simulator. The base revision's runs test the keep
+flush as an ordinary flush, which is what that revision does. The second
+revision (specification, section 15.1) adds ``+test=keep_flush`` and runs
+every test with ``+revision=eco``. Its bench runs ``+test=full_ring`` after
+``+test=review_ckpt`` in one run (``+test=review_ckpt,full_ring``), since
+the sign-off command takes at most 12 runs.
 
 The run of ``+test=reset_both`` on stitched netlists, open until now, was
 made by the scan shift simulation (section 4) on the final netlists of both

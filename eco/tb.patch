@@ -4,7 +4,7 @@
 
 --- a/tb/rat_tb.sv
 +++ b/tb/rat_tb.sv
-@@ -846,7 +846,7 @@
+@@ -847,7 +847,7 @@
          foreach (s1_q[k]) if (s1_q[k].accept_edge == edge_count - 1 && s1_q[k].ckpt_count > 0 && s1_q[k].ckpt_slot[0] == 0) stat_d1_branch++;
          if (t.present_edge == edge_count) stat_current_flushes++;
  
@@ -13,7 +13,7 @@
          if (why != "") begin
              fail(why);
              return;
-@@ -1541,7 +1541,7 @@
+@@ -1542,7 +1542,7 @@
              guard++;
              if (guard > 200) fail("flush never accepted");
          end
@@ -22,7 +22,7 @@
              fail($sformatf("bench: flush at %s slot %0d walks %0d groups, the test meant %0d", g.describe(), slot, model.last_n, expected_n));
          end
          wait_restore();
-@@ -1965,8 +1965,8 @@
+@@ -1966,8 +1966,8 @@
              guard++;
              if (guard > 150) fail("bench: checkpoint numbers not reused often enough");
          end
@@ -33,7 +33,7 @@
          end
          drain();
  
-@@ -2708,6 +2708,8 @@
+@@ -2858,6 +2858,8 @@
          ahb_junk_idle = 0;
      endtask
  
@@ -42,14 +42,14 @@
      // ========================================================================
      // Watchdog
      // ========================================================================
-@@ -2851,6 +2853,7 @@
-             "reset_both":   test_reset_both();
-             "registers":    test_registers();
-             "random":       test_random();
-+            "keep_flush":   test_keep_flush();
-             default:        fail($sformatf("unknown test %s", test_name));
-         endcase
- 
+@@ -3017,6 +3019,7 @@
+                 "reset_both":   test_reset_both();
+                 "registers":    test_registers();
+                 "random":       test_random();
++                "keep_flush":   test_keep_flush();
+                 default:        fail($sformatf("unknown test %s", test));
+             endcase
+         end
 --- a/tb/rat_xcheck.sv
 +++ b/tb/rat_xcheck.sv
 @@ -248,7 +248,7 @@

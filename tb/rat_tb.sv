@@ -143,6 +143,7 @@ module rat_tb;
     bit [31:0] run_key;
 
     string   test_name;
+    string   test_list [$];
     int      seed;
     bit      verbose;
     real     period_ns;
@@ -2399,6 +2400,155 @@ module rat_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // checkpoint ring full at a flush
+    // ------------------------------------------------------------------------
+    function automatic rat_group ring_group(int index, int branches);
+        rat_group g = new();
+        for (int i = 0; i < SLOTS; i++) begin
+            int dst = ENTRIES * ((index + i) % SLICES) + (3 * index + i) % ENTRIES;
+            int src = (i > 0 && chance(40)) ? int'(g.dst(pick(i))) : pick(128);
+            g.set_op(i, dst, src, pick(128), -1, i == 2 || (i == 6 && branches == 2));
+        end
+        return g;
+    endfunction
+
+    // Every resource is free while these groups are offered, so decode must
+    // take one at every edge.
+    task automatic take_in_a_row(rat_group groups [$], string what);
+        int guard = 0;
+        foreach (groups[k]) send(groups[k]);
+        while (groups[groups.size() - 1].seq < 0) begin
+            int taken = 0;
+            step(1);
+            guard++;
+            foreach (groups[k]) taken += (groups[k].seq >= 0);
+            if (guard > groups.size() + 40) begin
+                fail($sformatf("%s: decode took %0d of %0d groups, then stalled with %0d checkpoints free",
+                               what, taken, groups.size(), model.ckpt_free()));
+                return;
+            end
+        end
+        foreach (groups[k]) begin
+            if (groups[k].accept_edge != groups[0].accept_edge + k) begin
+                fail($sformatf("%s: %s taken %0d edges after the first group, expected %0d",
+                               what, groups[k].describe(), groups[k].accept_edge - groups[0].accept_edge, k));
+                return;
+            end
+        end
+    endtask
+
+    // Ordinary flush, with rob_flush_ready and dec_ready both low up to
+    // edge f + 5 + n and both high at f + 6 + n
+    task automatic ring_flush(rat_group g, int slot, int expected_n, int expected_ckpt);
+        int    guard = 0;
+        int    used  = model.ckpt_alloc;
+        string what  = $sformatf("flush at %s slot %0d with %0d checkpoints in use", g.describe(), slot, used);
+        if (!flush_legal(g, slot)) begin
+            fail($sformatf("bench: %s is not legal", what));
+            return;
+        end
+        flush_target  = g;
+        flush_slot    = slot;
+        flush_keep    = 0;
+        flush_pending = 1;
+        while (flush_pending) begin
+            step(1);
+            guard++;
+            if (guard > 50) fail($sformatf("%s never accepted", what));
+        end
+        if (model.last_n != expected_n || model.last_ckpt != expected_ckpt) begin
+            fail($sformatf("bench: %s loads checkpoint %0d and walks %0d groups, the test meant %0d and %0d (%s)",
+                           what, model.last_ckpt, model.last_n, expected_ckpt, expected_n, model.last_detail));
+            return;
+        end
+        step(5 + expected_n);
+        if (s_flush_ready || s_dec_ready) begin
+            fail($sformatf("%s: rob_flush_ready %0d dec_ready %0d at edge f + %0d, expected both low until f + %0d",
+                           what, s_flush_ready, s_dec_ready, 5 + expected_n, 6 + expected_n));
+            return;
+        end
+        step(1);
+        if (!s_flush_ready || !s_dec_ready) begin
+            fail($sformatf("%s: rob_flush_ready %0d dec_ready %0d at edge f + %0d, expected both high (checkpoint %0d, n = %0d)",
+                           what, s_flush_ready, s_dec_ready, 6 + expected_n, expected_ckpt, expected_n));
+        end
+    endtask
+
+    task automatic test_full_ring();
+        rat_group  fill [$];
+        rat_group  oldest;
+        rat_group  last;
+        bit [31:0] walked_before;
+        bit [31:0] walked_after;
+
+        // groups 0 to 31 take checkpoints 0 to 63 after a core reset
+        dec_rate = 0;
+        drain();
+        core_reset(6);
+        wait_ready_after_reset();
+        retire_mode = HOLD;
+        for (int k = 0; k < 32; k++) fill.push_back(ring_group(k, 2));
+        take_in_a_row(fill, "ring fill after a core reset");
+        if (fill[0].ckpt_id[0] != 0 || model.ckpt_free() != 0) fail("bench: ring fill does not take checkpoints 0 to 63");
+        wait_presented(fill[31]);
+        read(ADDR_WALKED, walked_before);
+
+        // flush on the branch of checkpoint 0
+        oldest = fill[0];
+        ring_flush(oldest, 2, 0, 0);
+
+        // Group 0 keeps slots 0 and 1 and no checkpoint, so groups 1 to 32
+        // must again take the whole ring, one a cycle.
+        retire_force = oldest;
+        fill.delete();
+        for (int k = 0; k < 32; k++) fill.push_back(ring_group(k + 7, 2));
+        take_in_a_row(fill, "ring fill after the restore");
+        read(ADDR_WALKED, walked_after);
+        if (walked_after != walked_before) begin
+            fail($sformatf("WALKED rose by %0d over a flush on checkpoint 0, expected no group walked", walked_after - walked_before));
+        end
+
+        // ring full again, flush between the oldest group's branches
+        wait_presented(fill[31]);
+        ring_flush(fill[0], 4, 1, fill[0].ckpt_id[1]);
+
+        // last group taken two to four edges before the flush
+        for (int lead = 2; lead <= 4; lead++) begin
+            drain();
+            retire_mode = HOLD;
+            fill.delete();
+            for (int k = 0; k < 32; k++) fill.push_back(ring_group(k + 11 * lead, 2));
+            take_in_a_row(fill, $sformatf("ring fill ahead of a flush %0d edges later", lead));
+            last = fill[31];
+            while (edge_count < last.accept_edge + lead - 1) step(1);
+            ring_flush(fill[0], 2, 0, fill[0].ckpt_id[0]);
+            if (rs_f != last.accept_edge + lead) fail($sformatf("bench: flush accepted %0d edges after the last group", rs_f - last.accept_edge));
+        end
+
+        // 63 checkpoints in use
+        drain();
+        retire_mode = HOLD;
+        fill.delete();
+        for (int k = 0; k < 32; k++) fill.push_back(ring_group(k + 5, k == 31 ? 1 : 2));
+        take_in_a_row(fill, "ring fill to 63 checkpoints");
+        wait_presented(fill[31]);
+        ring_flush(fill[0], 2, 0, fill[0].ckpt_id[0]);
+
+        // traffic that keeps the ring close to full
+        dec_rate     = 100;
+        dec_mode     = MODE_TWO_BRANCH;
+        retire_mode  = RANDOM;
+        retire_pct   = 15;
+        release_mode = RANDOM;
+        flush_style  = FLUSH_MIX;
+        flush_pct    = 30;
+        step(300);
+        dec_mode   = MODE_RANDOM;
+        retire_pct = 60;
+        step(200);
+    endtask
+
+    // ------------------------------------------------------------------------
     // both resets at once, released in either order
     // ------------------------------------------------------------------------
     task automatic decode_knobs_for_first_transfer();
@@ -2725,6 +2875,18 @@ module rat_tb;
         run_key = 32'd0;
         failed  = 0;
         if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+
+        // one run may hold several tests, named in order with commas between
+        begin
+            int start;
+            start = 0;
+            for (int k = 0; k <= test_name.len(); k++) begin
+                if (k == test_name.len() || test_name[k] == ",") begin
+                    test_list.push_back(test_name.substr(start, k - 1));
+                    start = k + 1;
+                end
+            end
+        end
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         verbose = $test$plusargs("verbose");
         if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8333;
@@ -2841,18 +3003,23 @@ module rat_tb;
         wait_ready_after_reset();
         hstep(2);
 
-        case (test_name)
-            "workload":     test_workload();
-            "review_walk":  test_review_walk();
-            "review_flush": test_review_flush();
-            "review_ckpt":  test_review_ckpt();
-            "review_stall": test_review_stall();
-            "review_reset": test_review_reset();
-            "reset_both":   test_reset_both();
-            "registers":    test_registers();
-            "random":       test_random();
-            default:        fail($sformatf("unknown test %s", test_name));
-        endcase
+        foreach (test_list[t]) begin
+            string test;
+            test = test_list[t];
+            case (test)
+                "workload":     test_workload();
+                "review_walk":  test_review_walk();
+                "review_flush": test_review_flush();
+                "review_ckpt":  test_review_ckpt();
+                "review_stall": test_review_stall();
+                "review_reset": test_review_reset();
+                "full_ring":    test_full_ring();
+                "reset_both":   test_reset_both();
+                "registers":    test_registers();
+                "random":       test_random();
+                default:        fail($sformatf("unknown test %s", test));
+            endcase
+        end
 
         // closing checks: drain, read every map entry, read every register
         drain();
