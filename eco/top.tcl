@@ -80,7 +80,7 @@ global_route -start_incremental
 set hold_buffer BUFx2_ASAP7_75t_R
 set increment_cells {
     sum   XOR2x1_ASAP7_75t_R
-    carry {BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_R AND3x1_ASAP7_75t_R AND4x1_ASAP7_75t_R}
+    carry {BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_R AND3x2_ASAP7_75t_R AND4x2_ASAP7_75t_R}
     flop  SDFHx1_ASAP7_75t_R
     raw   INVx8_ASAP7_75t_R
 }
