@@ -42,7 +42,7 @@
      // ========================================================================
      // Watchdog
      // ========================================================================
-@@ -3017,6 +3019,7 @@
+@@ -3020,6 +3022,7 @@
                  "reset_both":   test_reset_both();
                  "registers":    test_registers();
                  "random":       test_random();

@@ -2872,6 +2872,7 @@ module rat_tb;
     // ========================================================================
     initial begin
         bit [63:0] hash;
+        string     first_test;
         run_key = 32'd0;
         failed  = 0;
         if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -2892,7 +2893,9 @@ module rat_tb;
         if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8333;
         hclk_ns = 2.5;
         hash = 64'hCBF2_9CE4_8422_2325;
-        for (int k = 0; k < test_name.len(); k++) hash = (hash ^ 64'(test_name[k])) * 64'h0000_0100_0000_01B3;
+        // seeded by the first test alone, so that it draws as in a run of its own
+        first_test = test_list[0];
+        for (int k = 0; k < first_test.len(); k++) hash = (hash ^ 64'(first_test[k])) * 64'h0000_0100_0000_01B3;
         rng_state = hash ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
         if (rng_state == 0) rng_state = 1;
         for (int k = 0; k < 12; k++) hot_regs[k] = pick(128);
