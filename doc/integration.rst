@@ -407,8 +407,13 @@ following are open:
 * The top's setup margin at sign-off is +6.8 ps in the base and +0.8 ps
   in the ECO revision, whose worst path runs from
   ``u_flush_ctl.flush_slot_q[2]`` into ``u_slice0``; the ECO revision's
-  hold is +2.2 ps, from ``rob_flush_keep`` (R22). A later ECO stage on
-  ``main``, not in release 1.1, gives +6.9 ps and +8.1 ps (R24).
+  hold is +2.2 ps, from ``rob_flush_keep`` (R22). A later revision gives
+  +18.6 ps and +9.8 ps (R25).
+* A flush at the oldest checkpointed branch of a full checkpoint ring
+  (all 64 checkpoints allocated) chooses no checkpoint in this release,
+  walks every group and leaves the discarded groups' checkpoints
+  allocated, so that later restores rename wrongly (release notes, section
+  1.6). A later revision mends it.
 * The SPEF files are the flow's own extraction, since sign-off keeps none.
 * DRC passed with 12,299 markers in the slice and 113,476 in the top (R18),
   in the rules that stock blocks also break, which sign-off does not judge.

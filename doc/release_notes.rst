@@ -142,6 +142,25 @@ gated, because the top's standard cells idle at 4.4% of their full load
 standard cells only, and the SRAM lead is bounded at the slow corner and
 only stated at the fast one.
 
+1.6  After release 1.1
+----------------------
+
+Every release up to 1.1 has a fault in the flush control. A flush at the
+oldest checkpointed branch of a full checkpoint ring (all 64 checkpoints
+allocated, which decode allows) chooses no checkpoint, walks every group
+and leaves the checkpoints of the discarded groups allocated, so that
+later restores rename operands to the wrong physical registers. A core
+that never lets the ring fill, or never flushes at the oldest checkpoint
+of a full ring, does not meet it.
+
+``main`` mends the ring compare (commit ``2c58cdc``) and adds the bench's
+``+test=full_ring``. The top was laid out again in both revisions, with
+the ECO stage of R24 and larger carry gates, and all four configurations
+pass their whole sign-off on the working build (R25): the top reads
++17.2 ps of setup and +9.2 ps of hold in the base and +18.6 ps and +9.8 ps
+in the ECO revision, and flat timing +20.5 ps of slow-corner hold. The
+slice is unchanged. These changes have no release run.
+
 2  Release 1.0.1
 ================
 

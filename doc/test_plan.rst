@@ -344,8 +344,7 @@ The following weaknesses are open:
   stuck at 1 in the free list's place convolution of ``u_slice3``, R18
   and R20). Every release is then also written at span position 9 or
   beyond, where it can overwrite another release's tag, and no argument
-  shows it harmless. No test aims at it, and the bench is locked for releases 1.0.1
-  and 1.1, so it stays open.
+  shows it harmless. No test aims at it, so it stays open.
 
 8  Mutants
 ==========
@@ -399,10 +398,10 @@ rat_top    control logic  19 of 20     19 of 20     14
 =========  =============  ===========  ===========  =====
 
 The gated RTL of release 1.1 changes the draws, whose numbers follow the
-RTL text. In the whole sign-off runs of R22 the survivors and the mutants
+RTL text. In the whole sign-off runs of R25 the survivors and the mutants
 set aside or proved equivalent are those below; each survivor has the
-argument of an earlier one, and the one that touches a new gate is
-marked.
+argument of an earlier one, and the one that touches a clock gate is
+marked. The slice's second revision gives the slice's list.
 
 =============  ======  ===================================================  ===============================
 Level          Mutant  Change                                               Outcome
@@ -411,21 +410,29 @@ rat_slice      102     Free list: ring position 55 written at every write   surv
                        of its row                                           (8.1)
 rat_slice      103     Checkpoint capture: the second checkpoint claims     survivor, no output changes
                        both banks                                           (8.2)
-rat_slice      104     History SRAM's clock-gate enable stuck at 1 (new     set aside by the command; no
+rat_slice      104     History SRAM's clock-gate enable stuck at 1 (clock   set aside by the command; no
                        gate)                                                output changes (8.5)
+rat_slice      10      History SRAM: address bit 2 inverted at its pin      set aside by the command
 rat_slice      5       ``scan_en`` inverted at the ``SE`` pin of a ring     proved equivalent by the
                        row's gate                                           command
+rat_slice      109     Free list: a ring row's write enable stuck at 1      proved equivalent by the
+                                                                            command
 rat_top        12      History SRAM of ``u_slice0``: bit 2 of a new tag     survivor, no output changes
                        inverted at the write data                           (8.3)
 rat_top        104     Free list of ``u_slice4``: the clock of one ring     survivor, no output changes
                        row runs at every edge                               (8.4)
+rat_top        14      ``scan_en`` stuck at 0 at the ``SE`` pin of a ring   set aside by the command
+                       row's gate in ``u_slice6``
+rat_top        4       Checkpoint capture of ``u_slice4``: one bit of a     proved equivalent by the
+                       snapshot's rank stuck at 0                           command
 rat_top_eco    24      Free list of ``u_slice3`` (second revision's RTL):   survivor, open, no test aimed
                        ``place_low[9]`` stuck at 1 in the place             at it
                        convolution
 =============  ======  ===================================================  ===============================
 
-The slice caught 30 of 30 and 18 of 20, the top 29 of 30 and 19 of 20,
-and the ECO top 28 of 30 and 19 of 20, against bars of 26 and 14.
+The slice caught 30 of 30 and 18 of 20 in both revisions, the top 29 of
+30 and 19 of 20, and the ECO top 28 of 30 and 19 of 20, against bars of 26 and 14.
+The ECO top's list is the top's with mutant 24 added.
 
 8.1  Ring position written with its row
 ---------------------------------------

@@ -63,17 +63,22 @@ is the synthesized standard-cell area.
    R23    slice ECO  release    +9.6         0           +5.8       0           0      n/a
    R23    top ECO    release    +0.8         0           +2.2       0           0      n/a
    R24    top ECO    sign-off   +6.9         0           +8.1       0           0      n/a
+   R25    rat_slice  sign-off   +10.6        0           +5.8       0           0      n/a
+   R25    rat_top    sign-off   +17.2        0           +9.2       0           0      n/a
+   R25    slice ECO  sign-off   +9.6         0           +5.8       0           0      n/a
+   R25    top ECO    sign-off   +18.6        0           +9.8       0           0      n/a
    =====  =========  =========  ===========  ==========  =========  ==========  =====  ===========
 
-The records are ``r01_first_synthesis.rst`` to ``r24_eco_top_timing.rst``.
-The rows of R17 to R24 named ECO are the ECO revision (``rat_slice_eco`` and
+The records are ``r01_first_synthesis.rst`` to ``r25_full_ring_flush.rst``.
+The rows of R17 to R25 named ECO are the ECO revision (``rat_slice_eco`` and
 ``rat_top_eco``). R18, R20 and R23 are releases 1.0, 1.0.1 and 1.1 from a
 clean checkout, and their rows are the release runs. R21's rows are the layout
 checks of CI on release 1.1's second attempt, the clock-gated slice.
 R22's rows are the whole sign-off runs of the third attempt in the working
 build. R24's row is the changed ECO top after release 1.1, whose first
 whole run failed ``levels`` alone and whose second passed, with the same
-figures (R24, section 3). R14's rows
+figures (R24, section 3). R25's rows are the whole sign-off runs of the
+flush control's mend in the working build, the top laid out again. R14's rows
 are slack runs of sign-off alone, and R15's row is the gated slice's top,
 which was reverted. R09's
 clock-tree row is its first tree, with the SRAM clocks on a shared tap.
