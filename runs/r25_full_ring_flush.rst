@@ -154,7 +154,10 @@ in R22. Its paths were not read again.
 5  CI
 =====
 
-CI_RESULT
+``.ci/run`` ran on a clean clone of commit ``27a610f`` with an empty home
+folder, alone on the machine. It took 31 min 2 s and ended with ``ci: 28
+passed, 0 failed``. The later commits change documents and run records
+only, which CI does not read.
 
 6  What is open
 ===============
