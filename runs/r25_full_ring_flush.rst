@@ -159,6 +159,14 @@ folder, alone on the machine. It took 31 min 2 s and ended with ``ci: 28
 passed, 0 failed``. The later commits change documents and run records
 only, which CI does not read.
 
+``make signoff`` then ran on a clean clone of commit ``b15d31c`` with an
+empty home folder, alone on the machine. It built both revisions of both
+levels from the sources, passed every step and ended with ``signoff: 38
+passed, 0 failed`` in 78 min 46 s. Each of the four whole runs gave
+SIGNOFF PASS, with its record check against ``runs/signoff.csv`` passed.
+The clone had no locked limits beside it, so its lock checks read N/A;
+``signoff lock`` in the working checkout gave LOCK PASS.
+
 6  What is open
 ===============
 
